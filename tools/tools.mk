@@ -25,3 +25,6 @@ export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -root_buf $(CTS_ROOT_BUF) \
 # Reads the router's overflow messages, which count tracks over its reserve
 # apart from gcell edges short of real tracks.
 GLOBAL_ROUTE_CHECK = python3 tools/check_global_route.py
+
+# HAND-OFF VIEWS
+VIEWS_WRITER = $(PIN) $(PNR_EXE) -threads $(THREADS) -no_init -exit
