@@ -38,6 +38,9 @@ for {set column 0} {$column < $columns} {incr column} {
 set wide_width 16.72
 set wide_height 42.0
 set narrow_height 21.6
+# The header pair stands one row clear of the data pair. Abutted, the pins
+# next to the shared edge could not be reached on M4.
+set stack_gap 0.27
 set channel 8.0
 set pair_width [expr {2 * $wide_width + $channel}]
 set tile_width [expr {2 * $pair_width}]
@@ -81,11 +84,11 @@ foreach engine $engines {
   if {$south} {
     set left [lindex $column_left [expr {$engine - $north_count}]]
     set wide_y $core_bottom
-    set narrow_y [expr {$core_bottom + $wide_height}]
+    set narrow_y [expr {$core_bottom + $wide_height + $stack_gap}]
   } else {
     set left [lindex $column_left [lindex $north_columns $engine]]
     set wide_y [expr {$core_top - $wide_height}]
-    set narrow_y [expr {$wide_y - $narrow_height}]
+    set narrow_y [expr {$wide_y - $narrow_height - $stack_gap}]
   }
   set inner [expr {$left + $wide_width + $channel}]
   set right_pair [expr {$left + $pair_width}]

@@ -148,6 +148,12 @@ proc reconnect_output {bterm net} {
     $bterm disconnect
     $bterm connect $net
   }
+
+  # A tie net that still feeds logic keeps the port's name, which a flat
+  # reading of the layout would join to the port.
+  if {$tied ne "NULL" && [$tied getName] eq [$bterm getName]} {
+    $tied rename "[regsub -all {\W} [$bterm getName] _]_tied"
+  }
   if {$tied eq "NULL" || [llength [$tied getBTerms]] > 0 || [llength [$tied getITerms]] != 1} {
     return
   }
