@@ -98,6 +98,27 @@ runs/routed.png: $(RESULTS)/6_final.gds flow/routed_picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/6_final.def PICTURE=$@ \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/routed_picture.tcl
 
+# HAND-OFF VIEWS
+# GDS, abstract, timing views at the slow and fast corners, netlist, SPEF
+# and constraints of the routed block.
+VIEWS = build/views
+FINAL_ODB = $(RESULTS)/6_final.odb
+corner_libs = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*)))) $(ADDITIONAL_LIBS)
+
+.PHONY: views
+views: $(VIEWS)/$(DESIGN_NAME)_fast.lib
+
+$(VIEWS)/$(DESIGN_NAME)_fast.lib: $(RESULTS)/6_final.gds flow/views.tcl constraints/func.sdc constraints/common.sdc
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN_NAME).spef
+	VIEWS_DIR=$(VIEWS) VIEWS_CORNER=slow VIEWS_LIBS="$(call corner_libs,SS)" VIEWS_ODB=$(FINAL_ODB) \
+	VIEWS_SPEF=$(RESULTS)/6_final.spef VIEWS_SDC_DIR=constraints $(VIEWS_WRITER) flow/views.tcl > $(VIEWS)/slow.log
+	VIEWS_DIR=$(VIEWS) VIEWS_CORNER=fast VIEWS_LIBS="$(call corner_libs,FF)" VIEWS_ODB=$(FINAL_ODB) \
+	VIEWS_SPEF=$(RESULTS)/6_final.spef VIEWS_SDC_DIR=constraints $(VIEWS_WRITER) flow/views.tcl > $(VIEWS)/fast.log
+
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
 
@@ -105,8 +126,9 @@ clean-flow:
 include tools/checks.mk
 
 CHECKS = build/checks
-PLACED_NETLIST = $(CHECKS)/netlist/placed.v
-EQUIV_NETLIST = $(CHECKS)/netlist/placed_no_scan_out.v
+NETLIST_ODB = $(RESULTS)/6_final.odb
+FINAL_NETLIST = $(CHECKS)/netlist/final.v
+EQUIV_NETLIST = $(CHECKS)/netlist/final_no_scan_out.v
 CHAIN_REPORT = $(abspath $(BUILD))/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/scan_chains.txt
 CELL_LIBS = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))))
@@ -119,9 +141,9 @@ equiv: $(CHECKS)/equiv/passed
 fourstate: $(CHECKS)/fourstate/passed
 scanshift: $(CHECKS)/scanshift/passed
 
-$(PLACED_NETLIST) $(EQUIV_NETLIST) &: $(RESULTS)/3_place.odb scripts/write_netlists.tcl
+$(FINAL_NETLIST) $(EQUIV_NETLIST) &: $(NETLIST_ODB) scripts/write_netlists.tcl
 	mkdir -p $(CHECKS)/netlist
-	PLACED_ODB=$(RESULTS)/3_place.odb PLACED_NETLIST=$(PLACED_NETLIST) EQUIV_NETLIST=$(EQUIV_NETLIST) \
+	NETLIST_ODB=$(NETLIST_ODB) FINAL_NETLIST=$(FINAL_NETLIST) EQUIV_NETLIST=$(EQUIV_NETLIST) \
 	$(NETLIST_WRITER) scripts/write_netlists.tcl > $(CHECKS)/netlist/write.log
 
 $(CELL_MODELS) $(GATE_MODELS) &: scripts/cell_models.py
@@ -141,37 +163,64 @@ $(CHECKS)/fourstate/passed: $(RTL_FILES) $(MACRO_MODELS) $(NETLIST) $(CELL_MODEL
 	CELLS=$(CELL_MODELS) GATES=$(GATE_MODELS) $(FOURSTATE_SIM)
 	touch $@
 
-$(CHECKS)/scanshift/passed: $(PLACED_NETLIST) $(MACRO_MODELS) $(CELL_MODELS) $(GATE_MODELS) \
+$(CHECKS)/scanshift/passed: $(FINAL_NETLIST) $(MACRO_MODELS) $(CELL_MODELS) $(GATE_MODELS) \
 		tests/scanshift/u3a_scan_shift_tb.sv scripts/scan_summary.py tools/scanshift.sh
 	rm -f $@
-	SCANSHIFT_DIR=$(CHECKS)/scanshift NETLIST=$(PLACED_NETLIST) CHAIN_REPORT=$(CHAIN_REPORT) \
+	SCANSHIFT_DIR=$(CHECKS)/scanshift NETLIST=$(FINAL_NETLIST) CHAIN_REPORT=$(CHAIN_REPORT) \
 	MACROS="$(MACRO_MODELS)" CELLS=$(CELL_MODELS) GATES=$(GATE_MODELS) $(SCANSHIFT_SIM)
 	touch $@
 
 # CONTINUOUS INTEGRATION
-# The test command: the model's tests, the testbench with its mutants, the flow
-# at full size as far as it goes, the early sign-off run on the placed layout,
-# and the project's own checks. A miss of an own check passes only while
-# signoff/pending lists it.
+# The test command: the model's and scripts' tests, the testbench with its
+# coverage and mutants, the flow at full size to GDS, the early sign-off run on
+# the placed layout, and the project's own checks on the placed and routed
+# layouts. A miss of an own check passes only while signoff/pending lists it.
 SIGNOFF_RUN = signoff run signoff/tranas_u3a.toml
 OWN_CHECK = python3 scripts/own_check.py
 PLACED_ODB = $(RESULTS)/3_place.odb
 
 .PHONY: ci model place-gate
 ci:
-	python3 -m pytest -q model
-	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out build/signoff/ci_function
+	python3 -m pytest -q model tests/scripts
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) place
 	$(OWN_CHECK) place_gate -- $(MAKE) place-gate
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out build/signoff/ci_early
 	$(OWN_CHECK) floorplan -- python3 scripts/check_floorplan.py $(PLACED_DEF)
+	$(MAKE) final
+	$(OWN_CHECK) route_gate -- $(ROUTE_GATE)
+	$(OWN_CHECK) slvt -- python3 scripts/vt_share.py $(RESULTS)/6_final.def
 	$(OWN_CHECK) equivalence -- $(MAKE) equiv
 	$(OWN_CHECK) fourstate -- $(MAKE) fourstate
 	$(OWN_CHECK) scanshift -- $(MAKE) scanshift
 	@echo "CI PASS"
 
+ROUTE_GATE = python3 scripts/route_gate.py --clocks $(REPORTS)/6_final_clocks.txt --drc $(REPORTS)/5_route_drc.rpt
+
 place-gate: $(PLACED_ODB)
 	PLACED_ODB=$(PLACED_ODB) PLACED_TIMING=$(REPORTS)/3_place_timing.txt $(LAYOUT_GATE) flow/place_gate.tcl
+
+# SIGN-OFF
+# Rebuilds the block to GDS and its views, runs the whole sign-off and then
+# the project's own checks, and fails at the end if any of them failed. It
+# runs outside CI, and records its figures in runs/signoff.csv.
+SIGNOFF_OUT = build/signoff/tranas_u3a
+SIGNOFF_JOBS = 4
+SPEC_MACRO_MW = fakeram_256x64=4.0 fakeram7_128x64=2.5
+
+.PHONY: signoff
+signoff: views
+	failed=0; \
+	$(SIGNOFF_RUN) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || failed=1; \
+	$(OWN_CHECK) route_gate -- $(ROUTE_GATE) || failed=1; \
+	$(OWN_CHECK) slvt -- python3 scripts/vt_share.py $(RESULTS)/6_final.def || failed=1; \
+	$(OWN_CHECK) floorplan -- python3 scripts/check_floorplan.py $(PLACED_DEF) || failed=1; \
+	$(OWN_CHECK) macro_power -- python3 scripts/macro_power.py --config signoff/tranas_u3a.toml \
+		--instances $(SIGNOFF_OUT)/power/instances.tsv $(SPEC_MACRO_MW) || failed=1; \
+	$(OWN_CHECK) equivalence -- $(MAKE) equiv || failed=1; \
+	$(OWN_CHECK) fourstate -- $(MAKE) fourstate || failed=1; \
+	$(OWN_CHECK) scanshift -- $(MAKE) scanshift || failed=1; \
+	exit $$failed
 
 # The protocol models run outside CI.
 model:

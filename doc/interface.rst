@@ -63,6 +63,9 @@ test_mode                   in  1     scan test mode
 
 Path ``e`` of the tunnel side belongs to engine ``e``. Credit bits and adapter
 IDs at or above ENGINES are ignored on input and held at zero on output.
+The block never reads ``hub_in_sop`` or ``tunnel_in_bytes``, because packet
+and TLP boundaries follow the length fields of their headers. Both are driven
+on output.
 
 Hub side
 --------

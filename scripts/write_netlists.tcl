@@ -1,4 +1,4 @@
-read_db $::env(PLACED_ODB)
+read_db $::env(NETLIST_ODB)
 set block [ord::get_db_block]
 
 # PHYSICAL CELLS
@@ -13,8 +13,8 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 
-# PLACED NETLIST
-write_verilog -remove_cells $physical $::env(PLACED_NETLIST)
+# NETLIST
+write_verilog -remove_cells $physical $::env(FINAL_NETLIST)
 
 # NETLIST WITHOUT SCAN OUTPUTS
 # The scan outputs are rewired to the chains, which the RTL ties low, so the

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/results/synth.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
+synth = "build/flow/synth/tranas_u3a.v"
+def = "build/flow/results/asap7/tranas_u3a/base/6_final.def"
+gds = "build/flow/results/asap7/tranas_u3a/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -32,6 +32,52 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["hub_in_sop", "tunnel_in_bytes"]
+reason = "framing follows the header's length field, so the block reads neither the hub's sop nor the transport layer's byte count"
+
+[[allow]]
+what = "unread_input"
+names = ["tunnel_out_credit[5]", "tunnel_out_credit[6]", "tunnel_out_credit[7]"]
+reason = "credit bits of paths 5 to 7, which have no engine in the five-engine build"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.request", "u_ring_cdc.acknowledge"]
+reason = "four-phase handshake of a ring register access, each level through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.request_write", "u_ring_cdc.request_address", "u_ring_cdc.request_wdata"]
+to = ["u_ring_cdc.req_write", "u_ring_cdc.req_address", "u_ring_cdc.req_wdata"]
+reason = "held on the ring side while the request is up, loaded on the core side once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.response_error", "u_ring_cdc.response_rdata"]
+to = ["u_ring_cdc.ring_resp_error", "u_ring_cdc.ring_resp_rdata"]
+reason = "held on the core side while the acknowledge is up, loaded on the ring side once the synchronized acknowledge is seen"
+
+# Scan drives the resets straight from the pins, so the reset scheme holds in
+# the functional modes only, and shift mode is not searched.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func", "bist"]
+reason = "each reset pin reaches a two-flop synchronizer in each clock domain"
+
+# POWER
+# Liberty gives each macro its own power at the workload's accesses. The
+# top-up lifts each 256x64 instance to the specification's 4 mW at full
+# access; Liberty already counts more than 2.5 mW for a 128x64.
+[power]
+workload = "test=workload"
+mode = "func"
+macro_mw.fakeram_256x64 = 0.1
 
 # Ports that the specification's budgets leave out of a mode
 [[timing.port]]
