@@ -8,8 +8,9 @@ python3 scripts/gated_flops.py --binds "$out/rtl_binds.sv" --netlist "$NETLIST" 
   --netlist-binds "$out/netlist_binds.sv" $RTL
 
 # FILE LISTS
+# The RTL instantiates kit cells in its reset selects and clock gates.
 bench=tests/fourstate
-printf '%s\n' $RTL $MACROS "$GATES" $bench/u3a_known_check.sv "$out/rtl_binds.sv" \
+printf '%s\n' $RTL $MACROS "$CELLS" "$GATES" $bench/u3a_known_check.sv "$out/rtl_binds.sv" \
   $bench/u3a_reset_x_tb.sv > "$out/rtl.f"
 printf '%s\n' "$NETLIST" "$CELLS" "$GATES" $MACROS $bench/u3a_known_check.sv "$out/netlist_binds.sv" \
   $bench/u3a_reset_x_tb.sv > "$out/netlist.f"
