@@ -35,7 +35,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=bist", "+test=errors", "+test=flow", "+test=credit_delay",
                  "+test=sizes", "+test=resets", "+test=reset_sweep",
-                 "+test=random +seed=7 +verilator+rand+reset+2 +verilator+seed+7", "+test=ring"]
+                 "+test=random +seed=7 +verilator+rand+reset+2 +verilator+seed+7", "+test=ring",
+                 "+test=bist_fault +memory_fault"]
   },
   "spec": "doc/interface.rst",
   "model": "model/u3a_ref.py",

@@ -12,6 +12,17 @@ module fakeram_256x64 (
 
   logic [63:0] memory [DEPTH];
 
+  // FAULT
+  // With +memory_fault every instance has one cell stuck at 1, so that the
+  // testbench can check how BIST reports a faulty macro. The cell lies in the
+  // upper half, which the 128-word macros lack.
+  localparam int FAULT_WORD = 165;
+  localparam int FAULT_BIT = 9;
+
+  bit fault_on;
+
+  initial fault_on = $test$plusargs("memory_fault");
+
   // An unknown enable, write enable or address can touch any word, so the
   // whole array goes to X. rd_out is X outside a read cycle so that a capture
   // taken in the wrong cycle shows up in simulation.
@@ -28,6 +39,7 @@ module fakeram_256x64 (
       rd_out <= 'x;
     end else begin
       rd_out <= memory[addr_in];
+      if (fault_on && addr_in == FAULT_WORD) rd_out[FAULT_BIT] <= 1'b1;
     end
   end
 
