@@ -298,6 +298,14 @@ Known gaps in the covering tests
   path is not exercised. The flow run checks that a hub burst lands during an
   engine's own TLP reads and that hub_in_ready stays low at most 16 cycles,
   but a run in which it must fall would fail on this RTL.
-- Surviving mutants: the BIST compare (the bench cannot inject a faulty
-  memory), the test enable of a capture clock gate (power only), and a
-  condition in the BIST sequencer that no port shows.
+- Surviving mutants. The BIST compare survived while no run had a faulty
+  memory. The run bist_fault now gives every 256x64 model one stuck cell and
+  catches it, though only for the byte that holds the cell: a stuck compare
+  on another byte, or in a 128x64 macro, would still survive.
+- The test enable of a capture register's clock gate, held high, survives. The
+  capture register is read only in the cycle after its capture edge, three
+  cycles after the read request, so an ungated register changes no port.
+- The condition ``running`` in the BIST sequencer's fail logic, held high,
+  survives. The extra cycles come after a finished run, when every engine has
+  stopped its gated clock with its last fail bit set, so ``fail`` cannot
+  change.

@@ -396,17 +396,18 @@ fakeram7_128x64, 16.72 x 21.6 um  10          3,611        LEF
 macros                            30          17,656       LEF
 registers                         36,526      10,651       synthesis
 clock gates                       3,500       919          synthesis
-other logic                       52,729      5,771        synthesis
-standard cells                    92,755      17,341       synthesis
+other logic                       53,152      5,814        synthesis
+standard cells                    93,178      17,384       synthesis
 ================================= =========== ============ ======================
 
-The synthesis figures are those of the second placement in run
-placement_timing (92,785 cells with the macros). The macro Liberty gives a
-smaller area (17,199 um2) than the LEF footprint, and the floorplan uses the
-footprint. At 62% the core is (17,341 + 17,656) / 0.62 = 56,450 um2. Snapped
-to rows and sites it is 375.6 x 149.9 um (56,279 um2, 2.51:1), and with a 2 um
-margin the die is 379.7 x 154.3 um. The first placement, at 92,223 cells, had
-374.9 x 149.6 um. The outline is fixed at RTL freeze from the synthesized area.
+The synthesis figures are those of the frozen RTL (93,208 cells with the
+macros). The macro Liberty gives a smaller area (17,199 um2) than the LEF
+footprint, and the floorplan uses the footprint. At 62% the core is
+(17,384 + 17,656) / 0.62 = 56,516 um2. Snapped to rows and sites it is
+375.786 x 150.120 um (56,413 um2, 2.50:1, long axis east and west), and with
+a 2 um margin the die is 379.885 x 154.354 um (58,636 um2). The flow derives
+the outline from the synthesized area and CORE_UTILIZATION, so the frozen RTL
+gives this outline on every rebuild.
 The macros take 31% of the core. After scan swap, buffering and repair the
 placed design fills 69% (38,859 um2).
 
