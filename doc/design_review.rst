@@ -116,7 +116,8 @@ misses, or has not been run yet.
        which includes the reset.
      - Four-state simulation from all unknown, each reset at its minimum
        length, checking every gated flop.
-     - not run yet
+     - passes in CI for each reset: no control output unknown, 80 gated
+       flop checks on the RTL and 800 on the routed netlist
    * - R9
      - One ``hub_out`` beat carries one adapter's link commands, and the plan
        counted one acknowledge a cycle, but an LGOOD and an LCRD for different
@@ -161,7 +162,9 @@ misses, or has not been run yet.
        reported.
      - Routing run, hold at FF on the macro inputs, with hold cells per
        channel.
-     - not run yet
+     - passes: macro clocks from 66 ps ahead of to 3 ps behind their
+       registers, 9 to 37 hold cells a tile, worst macro-input hold +8.7 ps
+       in the flow, and sign-off hold +3.6 ps (first_signoff)
    * - R13
      - Liberty already gives each macro about 3.9 mW at a full clock, so
        adding 4.0 and 2.5 mW on top counts 356 mW for the macros, not 168 mW.
@@ -169,7 +172,8 @@ misses, or has not been run yet.
      - The IR run counts Liberty's power first and tops each instance up to
        the specification's figure, never below it (119 mW for 30 macros).
      - IR run, with each macro instance's power listed.
-     - not run yet
+     - 4.03 mW or more for each 256x64 and 3.92 mW for each 128x64
+       (120.3 mW in all). The drop misses at 3.07% (first_signoff)
    * - R14
      - A chain count fixed before synthesis breaks the 1,000-flop limit if
        the flops pass 31,000 on 31 core chains.
@@ -179,7 +183,8 @@ misses, or has not been run yet.
        against 36,286 now.
      - Scan shift simulation through every chain, reporting each chain's
        length. placement_timing reports the stitched lengths.
-     - stitched at 886 at most. Simulation not run yet
+     - passes in CI: 42 chains of 240 to 886 flops, each shifted through
+       in simulation on the routed netlist
    * - R15
      - BIST started while traffic runs overwrites the data buffers and the
        unacknowledged retry headers.

@@ -200,6 +200,16 @@ The block draws about 0.29 to 0.38 A on each rail at 0.7 V, fed through its
 M9 pins. Its own static drop is held to 3% of the supply on each rail (21 mV),
 counted from those pins. The drops of the chip's grid and the block's add, so
 the chip's grid up to the block's pins must stay within what its own limit
-leaves after the block's 3%. The logic figure is replaced by the power of the
-routed design under the sustained workload. Neither the power nor the IR run
-has been done.
+leaves after the block's 3%. Under the sustained workload the routed
+design draws 171.3 mW at the typical corner, 120.3 mW of it in the macros, and
+its own drop is 3.07% on VDD, still above the limit (first_signoff). The IR
+run feeds each rail over every M9 pin, so the chip must reach each strap.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into ``build/views``: the
+GDS, an abstract LEF, Liberty timing models at the slow and fast corners, the
+netlist, the SPEF and the functional constraints as written by the timer.
+Each timing model is written in a session of its own, and without the
+constraints' driving cells, so that the chip's own drivers apply.

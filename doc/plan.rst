@@ -24,8 +24,17 @@ and the models by their run name. The other figures are arithmetic on the
 specification and the kit's views. Those marked as estimates have no run yet,
 and every figure that rests on the kit's SRAM models is an estimate in any
 case, because the macro Liberty is an abstract model at one typical corner.
-The clock tree, routing, extraction, IR analysis and sign-off have not been
-run.
+The whole sign-off run of the routed block is recorded as first_signoff.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 26515f3, after the first whole sign-off run had
+called for its last change (the reset select of ``u3a_reset_sync``). The
+outline follows from that synthesis, as the Area section below derives: a
+core of 375.786 x 150.120 um and a die of 379.885 x 154.354 um (58,636 um2).
+From here on an RTL change needs a reason from a report, a review finding or
+a failing test, and a run record in runs/.
 
 Units
 -----
@@ -359,8 +368,9 @@ and its flop. The constraints derate the macros by 10% instead of 5%, because
 their model has a typical corner only.
 
 The placed design meets 709 ps at the slow corner with scan flops, clock
-gates, 5% OCV and 21 ps of uncertainty, before the clock tree is built. Hold,
-the clock tree and routing have not been run.
+gates, 5% OCV and 21 ps of uncertainty, before the clock tree is built. After
+routing, sign-off reads +18.3 ps of setup at the slow corner and +3.6 ps of
+hold at the fast one, in every mode (first_signoff).
 
 =============================== ======== ======== ======= ===========
 run placement_timing            WNS ps   TNS ps   cells   inferred
@@ -524,8 +534,9 @@ The kit's Liberty already gives each macro about 3.9 mW at a full clock
 therefore counts Liberty's power of each instance first and tops it up to the
 specification's figure, never below it, and lists each instance's power
 (R13). That counts 20 x 4.0 + 10 x 3.9 = 119 mW for the macros, where adding
-the specification's figures on top would count 222 mW. The IR run has not
-been done.
+the specification's figures on top would count 222 mW. In the routed run the
+workload gave 171.3 mW, 120.3 mW of it in the macros, and VDD dropped 3.07%
+at the header macros against the 3% limit (first_signoff).
 
 Clocks, resets and modes
 ------------------------
@@ -778,5 +789,5 @@ mutants caught, control        70%            18 of 20  mutants
 
 The 18.0 Gb/s at 64 bytes is the hub-bus bound above, not a requirement.
 Coverage, gate-level simulation, equivalence, the four-state and scan shift
-simulations, the clock tree, routing, extraction, IR and sign-off have not
-been run on this design.
+simulations, routing, extraction, IR and timing have since been run by the
+whole sign-off run (first_signoff).

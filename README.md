@@ -9,10 +9,13 @@ scan. This build has five engines (ENGINES = 5) and 30 SRAM macros.
 
 ![Placed layout: macros in mirrored pairs against the north and south edges, placement density between them](runs/placed.png)
 
-**Status: not signed off.** The trial-netlist stage is closed: the whole RTL,
-its testbench with mutants, the protocol models, constraints for three modes
-and the flow through placement. A first routed GDS exists (`make final`,
-`runs/first_route.rst`) but is not yet in CI, and a whole sign-off run is open. Figures below are from commit `c2cf2bf` and the runs named (CI placement: `runs/ci_trial_netlist.rst`).
+**Status: not signed off.** The RTL is frozen. The routed GDS has had a whole
+`signoff run` in the modes func, bist and shift at the slow, typical and fast
+corners (`runs/first_signoff.rst`). Every check passes but two, which stand in
+`signoff/pending`: the static drop on VDD (3.07% against 3%) and the M7 width
+rule of the DRC deck. The figures below come from commit `2bc480a` (run
+whole2), whose layout every later commit rebuilds unchanged, and from the
+bench runs named.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -20,31 +23,41 @@ and the flow through placement. A first routed GDS exists (`make final`,
 | header latency, hub_in to tunnel_out | at most 9 cycles | 7 | bench latency |
 | LGOOD latency | at most 7 cycles | 4 | bench latency |
 | BIST of all macros, start to last result read | under 50,000 cycles | 5,670 | bench bist |
-| placed setup slack at SS, 709 ps, 5% OCV | within 5% of the period | +18.0 ps | CI placement |
+| setup slack at SS, 709 ps, 5% OCV, every mode | not negative | +18.3 ps | sign-off slack |
+| hold slack at FF, every mode | not negative | +3.6 ps | sign-off slack |
+| clock slew at TT, port skew | 60 ps, 35.5 ps | 52.0 ps, 32.1 ps | sign-off clocks |
 | longest scan chain | at most 1,000 flops | 886 (42 chains) | scan shift check |
-| SLVT share of cells | at most 25% | 9.1% | placed DEF, CI placement |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | sign-off mutants |
+| SLVT share of cells | at most 25% | 6.9% | `scripts/vt_share.py` on the routed DEF |
+| static IR drop | at most 3% per rail | 3.07% on VDD, open | sign-off ir |
+| DRC, LVS | as a stock block | M7.W.2 open; LVS passes | sign-off drc, lvs |
+| coverage, lines and branches | 90% | 98.5%, 98.6% | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95.0% | sign-off mutants |
 | tunnel-to-hub rate, credits 1.2 us late | 20 Gb/s | 17.56 Gb/s, open | bench credit_delay |
-| routed setup and hold, all modes and corners | slack not negative | sign-off slack group passes; +5.6 ps setup, +7.4 ps hold | `runs/first_route.rst` |
-| router violations | none | 0 | `runs/first_route.rst` |
-| port buffers, clock skew, DRC, LVS, IR drop | as locked | 10 scan outputs unbuffered; the rest not run yet | `runs/first_route.rst` |
+
+The frozen outline is a core of 375.786 x 150.120 um and a die of
+379.885 x 154.354 um (58,636 um2). The design is flat, so there is one level,
+and flat timing across a hierarchy does not apply.
 
 ## Closed and open
 
 Closed: specification (`doc/interface.rst`, `doc/plan.rst`), review table
 (`doc/design_review.rst`), both Murphi models (`formal/`), the reference model
-(`model/`), the RTL at full size, the testbench (eleven runs, all passing),
-equivalence of the placed netlist to the RTL, the four-state reset check and
-the scan shift check.
+(`model/`), the RTL (frozen), the testbench (twelve runs), scan stitched by
+placement, clock trees, routing to GDS with no router violation, the ECO
+stage, the hand-off views, and the sign-off checks of function, logic,
+crossings, timing, power, grid, routing and LVS.
 
 Open:
-- Tunnel-to-hub throughput with credits returned 1.2 us late (listed in
-  `signoff/pending`). The transmit path is store-and-forward and returns
-  credits only after the hub's LGOOD, so 64 credits cover about 1.06 us.
-- Routing in CI, the ten unbuffered scan outputs, the clocks, power, IR, DRC
-  and LVS checks, and the hand-off views.
-- A whole `signoff run` in all modes, and coverage in CI (from RTL freeze).
-- The RTL is not frozen, so the outline is not yet fixed.
+- Static drop on VDD, 3.07% at the ten header macros. Their M4 supply
+  stripes reach the M9 straps through too few via stacks.
+- DRC rule M7.W.2: the M7 landings of the stacked vias up to the 1.6 um M9
+  straps are wider than M7 allows. Both misses need a power grid with an
+  intermediate layer.
+- Tunnel-to-hub throughput with credits returned 1.2 us late. The transmit
+  path is store-and-forward and returns credits only after the hub's LGOOD,
+  so 64 credits cover about 1.06 us. The fix is an architecture change.
+- Three surviving mutants and the untested ready-low path of `hub_in_ready`,
+  listed in `doc/design_review.rst`.
 
 ## Building and testing
 
@@ -52,12 +65,24 @@ The test command, which CI runs from a clean clone through `.ci/run`:
 
     make ci
 
-It runs the model's tests, `signoff run signoff/tranas_u3a.toml --only
-lock,design,bench,mutants`, synthesis and the flow through placement, a layout
-gate (legal placement, connected supplies, clock gates present, placed setup
-slack), `signoff run --early` on the placed DEF, the floorplan check, the
-equivalence check and the four-state and scan shift simulations. Other targets:
-`make synth`, `make place`, `make picture`, `make model` (Murphi, outside CI).
+It runs the model's and scripts' tests, `signoff run signoff/tranas_u3a.toml
+--only lock,design,bench,coverage,mutants`, synthesis and the flow to GDS, a
+layout gate after placement, `signoff run --early` on the placed DEF, the
+floorplan check, a gate on router violations and the flow's final slack, the
+SLVT share, the equivalence check of the routed netlist, and the four-state
+and scan shift simulations. A clean clone of commit c7593ed passed it in
+16.5 minutes on this machine, with the same final slack report as the
+layout that was signed off.
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make final` | synthesis and the flow to GDS |
+| `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC in `build/views/` |
+| `make signoff` | the flow, the views, the whole `signoff run` (recorded in `runs/signoff.csv`) and the project's own checks; outside CI |
+| `make picture`, `make routed-picture` | layout pictures in `runs/` |
+| `make model` | the Murphi models, outside CI |
 
 The project needs the installed sign-off command `signoff`; only its SIGNOFF
 PASS signs the block off. Synthesis, place and route, simulation and
@@ -72,11 +97,12 @@ ASAP7 platform.
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` behavioural SRAM models |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model, its tests and the vector generator |
-| `tests/cases/` | generated vectors; `tests/fourstate/`, `tests/scanshift/` own checks |
+| `tests/cases/` | generated vectors; `tests/fourstate/`, `tests/scanshift/` own checks; `tests/scripts/` tests of the own scripts |
 | `formal/` | Murphi models of the link layer |
 | `constraints/` | SDC for the func, bist and shift modes |
-| `flow/` | flow settings and the floorplan, pin, grid, scan and placement scripts |
+| `flow/` | flow settings and the floorplan, pin, grid, scan, clock, routing, ECO and view scripts |
+| `scripts/` | the project's own checks and reports |
 | `tools/` | everything tied to the team's tools |
 | `signoff/` | sign-off configuration, locked limits and pending misses |
 | `doc/` | plan, interface, design review, integration notes |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records, sign-off figures and layout pictures |
