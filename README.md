@@ -72,7 +72,7 @@ floorplan check, a gate on router violations and the flow's final slack, the
 SLVT share, the equivalence check of the routed netlist, and the four-state
 and scan shift simulations. A clean clone of commit c7593ed passed it in
 16.5 minutes on this machine, with the same final slack report as the
-layout that was signed off.
+layout of the sign-off run.
 
 Other targets:
 
