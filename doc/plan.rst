@@ -505,10 +505,15 @@ stand side by side.
 Signals route on M2 to M7, and M1 carries the rails. The power grid has M1 and
 M2 rails and M9 straps 1.6 um wide at a 10.8 um pitch, which are the block's
 supply pins. The rails reach M9 through stacked vias at a cut pitch of
-0.114 um, since closer cuts break the kit's V6 and V8 spacing. M8 straps run
-only over the macros, because over the rows they would lie along the rails and
-shadow them from the stacked vias. The macros' M4 supply stripes connect
-straight to the M9 straps.
+0.114 um, since closer cuts break the kit's V6 and V8 spacing. M7 allows no
+shape wider than 0.64 um across its direction, so the stacks keep M7 at its
+minimum width. M8 straps run only over the macros, at a 5.4 um pitch, because
+over the rows they would lie along the rails and shadow them from the stacked
+vias. The macros' M4 supply stripes reach the M9 straps directly, and through
+M5 straps (0.312 um at a 5.4 um pitch) over each macro that join the M8
+straps, with M6 at its minimum width in those stacks for the same reason as
+M7. A header macro is 16.72 um wide and crosses only one or two M9 straps
+of each net, and without the M5 straps it dropped 3.07% (first_signoff).
 
 Power and IR
 ------------
