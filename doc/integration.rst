@@ -201,8 +201,8 @@ M9 pins. Its own static drop is held to 3% of the supply on each rail (21 mV),
 counted from those pins. The drops of the chip's grid and the block's add, so
 the chip's grid up to the block's pins must stay within what its own limit
 leaves after the block's 3%. Under the sustained workload the routed
-design draws 171.3 mW at the typical corner, 120.3 mW of it in the macros, and
-its own drop is 3.07% on VDD, still above the limit (first_signoff). The IR
+design draws 170.4 mW at the typical corner, 120.2 mW of it in the macros, and
+its own drop is 1.96% on VDD and 1.76% on VSS (first_signoff, whole4). The IR
 run feeds each rail over every M9 pin, so the chip must reach each strap.
 
 Hand-off views

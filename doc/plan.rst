@@ -369,8 +369,8 @@ their model has a typical corner only.
 
 The placed design meets 709 ps at the slow corner with scan flops, clock
 gates, 5% OCV and 21 ps of uncertainty, before the clock tree is built. After
-routing, sign-off reads +18.3 ps of setup at the slow corner and +3.6 ps of
-hold at the fast one, in every mode (first_signoff).
+routing, sign-off reads +17.7 ps of setup at the slow corner and +4.5 ps of
+hold at the fast one, in every mode (first_signoff, whole4).
 
 =============================== ======== ======== ======= ===========
 run placement_timing            WNS ps   TNS ps   cells   inferred
@@ -539,9 +539,9 @@ The kit's Liberty already gives each macro about 3.9 mW at a full clock
 therefore counts Liberty's power of each instance first and tops it up to the
 specification's figure, never below it, and lists each instance's power
 (R13). That counts 20 x 4.0 + 10 x 3.9 = 119 mW for the macros, where adding
-the specification's figures on top would count 222 mW. In the routed run the
-workload gave 171.3 mW, 120.3 mW of it in the macros, and VDD dropped 3.07%
-at the header macros against the 3% limit (first_signoff).
+the specification's figures on top would count 222 mW. In the signed-off run
+the workload gave 170.4 mW, 120.2 mW of it in the macros, and the static drop
+was 1.96% on VDD and 1.76% on VSS (first_signoff, whole4).
 
 Clocks, resets and modes
 ------------------------

@@ -16,4 +16,5 @@ placement_timing, after           placement    +13.3    0        -        -     
 ci_trial_netlist                  placement    +18.0    0        -        -         -     38,311 pl
 first_route                       GDS          +5.6     0        +7.4     0 short   0     -
 first_signoff (whole2)            sign-off     +18.3    0        +3.6     0 short   0     40,739 pl
+first_signoff (whole4)            sign-off     +17.7    0        +4.5     0 short   0     40,736 pl
 ================================= ============ ======== ======== ======== ========= ===== ============

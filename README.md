@@ -9,12 +9,12 @@ scan. This build has five engines (ENGINES = 5) and 30 SRAM macros.
 
 ![Placed layout: macros in mirrored pairs against the north and south edges, placement density between them](runs/placed.png)
 
-**Status: not signed off.** The RTL is frozen. The routed GDS has had a whole
-`signoff run` in the modes func, bist and shift at the slow, typical and fast
-corners (`runs/first_signoff.rst`). Every check passes but two, which stand in
-`signoff/pending`: the static drop on VDD (3.07% against 3%) and the M7 width
-rule of the DRC deck. The figures below come from commit `2bc480a` (run
-whole2), whose layout every later commit rebuilds unchanged, and from the
+**Status: SIGNOFF PASS, with one target of the project's own open.** The RTL
+is frozen. The routed GDS of commit `d6e9b70` passed the whole `signoff run`
+in the modes func, bist and shift at the slow, typical and fast corners (run
+whole4 in `runs/first_signoff.rst`, figures in `runs/signoff.csv`). The
+tunnel-to-hub rate with late credits, which the locked limits do not hold,
+stays open in `signoff/pending`. The figures below come from that run and the
 bench runs named.
 
 | target | limit | measured | run |
@@ -23,15 +23,16 @@ bench runs named.
 | header latency, hub_in to tunnel_out | at most 9 cycles | 7 | bench latency |
 | LGOOD latency | at most 7 cycles | 4 | bench latency |
 | BIST of all macros, start to last result read | under 50,000 cycles | 5,670 | bench bist |
-| setup slack at SS, 709 ps, 5% OCV, every mode | not negative | +18.3 ps | sign-off slack |
-| hold slack at FF, every mode | not negative | +3.6 ps | sign-off slack |
-| clock slew at TT, port skew | 60 ps, 35.5 ps | 52.0 ps, 32.1 ps | sign-off clocks |
+| setup slack at SS, 709 ps, 5% OCV, every mode | not negative | +17.7 ps | sign-off slack |
+| hold slack at FF, every mode | not negative | +4.5 ps | sign-off slack |
+| clock slew at TT, port skew | 60 ps, 35.5 ps | 49.8 ps, 30.2 ps | sign-off clocks |
 | longest scan chain | at most 1,000 flops | 886 (42 chains) | scan shift check |
-| SLVT share of cells | at most 25% | 6.9% | `scripts/vt_share.py` on the routed DEF |
-| static IR drop | at most 3% per rail | 3.07% on VDD, open | sign-off ir |
-| DRC, LVS | as a stock block | M7.W.2 open; LVS passes | sign-off drc, lvs |
-| coverage, lines and branches | 90% | 98.5%, 98.6% | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95.0% | sign-off mutants |
+| SLVT share of cells | at most 25% | 7.1% | `scripts/vt_share.py` on the routed DEF |
+| static IR drop | at most 3% per rail | 1.96% VDD, 1.76% VSS | sign-off ir |
+| DRC, LVS | as a stock block | pass | sign-off drc, lvs |
+| coverage, lines and branches | 90% | 98.6%, 98.7% | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 | 96.7%, 95.0% | sign-off mutants |
+| power under the workload, TT | - | 170.4 mW, 120.2 in macros | sign-off power |
 | tunnel-to-hub rate, credits 1.2 us late | 20 Gb/s | 17.56 Gb/s, open | bench credit_delay |
 
 The frozen outline is a core of 375.786 x 150.120 um and a die of
@@ -44,20 +45,19 @@ Closed: specification (`doc/interface.rst`, `doc/plan.rst`), review table
 (`doc/design_review.rst`), both Murphi models (`formal/`), the reference model
 (`model/`), the RTL (frozen), the testbench (twelve runs), scan stitched by
 placement, clock trees, routing to GDS with no router violation, the ECO
-stage, the hand-off views, and the sign-off checks of function, logic,
-crossings, timing, power, grid, routing and LVS.
+stage, the hand-off views, and every check of the whole sign-off run.
 
 Open:
-- Static drop on VDD, 3.07% at the ten header macros. Their M4 supply
-  stripes reach the M9 straps through too few via stacks.
-- DRC rule M7.W.2: the M7 landings of the stacked vias up to the 1.6 um M9
-  straps are wider than M7 allows. Both misses need a power grid with an
-  intermediate layer.
-- Tunnel-to-hub throughput with credits returned 1.2 us late. The transmit
-  path is store-and-forward and returns credits only after the hub's LGOOD,
-  so 64 credits cover about 1.06 us. The fix is an architecture change.
-- Three surviving mutants and the untested ready-low path of `hub_in_ready`,
-  listed in `doc/design_review.rst`.
+- Tunnel-to-hub throughput with credits returned 1.2 us late (17.56 Gb/s).
+  The transmit path is store-and-forward and returns credits only after the
+  hub's LGOOD, so 64 credits cover about 1.06 us. The fix is an architecture
+  change.
+- Two surviving mutants that no port shows and the untested ready-low path
+  of `hub_in_ready`, listed in `doc/design_review.rst`.
+- `make signoff` has not been run as one target. Its parts were run one by
+  one: the flow, `make views` (on the layout of run whole2, before the grid
+  change), the whole `signoff run` with `--record` (whole4), and the own
+  checks in CI.
 
 ## Building and testing
 
@@ -70,9 +70,9 @@ It runs the model's and scripts' tests, `signoff run signoff/tranas_u3a.toml
 layout gate after placement, `signoff run --early` on the placed DEF, the
 floorplan check, a gate on router violations and the flow's final slack, the
 SLVT share, the equivalence check of the routed netlist, and the four-state
-and scan shift simulations. A clean clone of commit c7593ed passed it in
-16.5 minutes on this machine, with the same final slack report as the
-layout of the sign-off run.
+and scan shift simulations. A clean clone of commit d6e9b70 passed it in
+19 minutes on this machine, with the same final slack report as the layout
+of the sign-off run.
 
 Other targets:
 
