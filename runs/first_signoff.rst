@@ -12,12 +12,12 @@ run              commit   layout                         verdict
 ================ ======== ============================== ========================
 whole2           2bc480a  first grid                     FAIL: ir, drc, record
 whole3           c7593ed  first grid, twelve bench runs  OPEN: ir, drc (pending)
-whole4           d6e9b70  grid with M5 straps            PASS, recorded
+whole4           76ada80  grid with M5 straps            PASS, recorded
 ================ ======== ============================== ========================
 
 whole4 was made with ``--record`` and wrote runs/signoff.csv. A clean clone of
-d6e9b70 passed CI in 19 minutes, and its flow's final slack report was the
-same file as that of the layout whole4 read.
+d6e9b70, which changes only the plan, passed CI in 19 minutes, and its flow's
+final slack report was the same file as that of the layout whole4 read.
 
 Results
 -------
