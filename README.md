@@ -13,7 +13,8 @@ scan. This build has five engines (ENGINES = 5) and 30 SRAM macros.
 is frozen. The routed GDS of commit `76ada80` passed the whole `signoff run`
 in the modes func, bist and shift at the slow, typical and fast corners (run
 whole4 in `runs/first_signoff.rst`, figures in `runs/signoff.csv`), and
-later commits change only documents and rebuild the same layout. The
+later commits change only documents and run records and rebuild the same
+layout. The
 tunnel-to-hub rate with late credits, which the locked limits do not hold,
 stays open in `signoff/pending`. The figures below come from that run and the
 bench runs named.
