@@ -225,7 +225,6 @@ module tranas_u3a
   logic                         hub_sop;
   logic                         hub_eop;
   logic [3:0]                   hub_bytes;
-  logic [ENGINES-1:0]           ingress_room;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [ENGINES-1:0]           ingress_empty;  // used inside each tile
   /* verilator lint_on UNUSEDSIGNAL */
@@ -268,7 +267,6 @@ module tranas_u3a
     .in_sop         (hub_sop),
     .in_eop         (hub_eop),
     .in_bytes       (hub_bytes),
-    .ingress_room   (ingress_room),
     .ack_valid      (ack_valid),
     .ack_word       (ack_word),
     .ack_grant      (ack_grant),
@@ -402,7 +400,6 @@ module tranas_u3a
       .payload_crc     (payload_crc),
       .credit_return_1 (credit_return_1),
       .credit_return_2 (credit_return_2),
-      .ingress_room    (ingress_room[e]),
       .ingress_empty   (ingress_empty[e]),
       .hopid_out       (hopid_out[e]),
       .payload_error   (payload_error[e]),

@@ -32,7 +32,6 @@ module u3a_hub_if
   output logic                         in_sop,
   output logic                         in_eop,
   output logic [3:0]                   in_bytes,
-  input  logic [ENGINES-1:0]           ingress_room,
 
   // LGOOD AND LBAD
   input  logic [ENGINES-1:0]           ack_valid,
@@ -101,7 +100,7 @@ module u3a_hub_if
       hub_in_ready <= 1'b0;
       in_valid <= '0;
     end else begin
-      hub_in_ready <= (&ingress_room) & ~port_reset;
+      hub_in_ready <= ~port_reset;
       for (int e = 0; e < ENGINES; e++) begin
         in_valid[e] <= hub_in_accept && hub_in_adapter == 3'(e) && hub_in_kind != 2'd3;
       end
@@ -171,35 +170,62 @@ module u3a_hub_if
   logic [QUEUE_DEPTH-1:0][3:0]   queue_bytes;
   logic [QUEUE_DEPTH-1:0][2:0]   queue_adapter;
   logic [QUEUE_DEPTH-1:0]        queue_filled;
-  logic [1:0]                    queue_write;
-  logic [1:0]                    queue_read;
+  logic [QUEUE_DEPTH-1:0]        queue_write;      // one-hot
+  logic [QUEUE_DEPTH-1:0]        queue_read;       // one-hot
   logic                          queue_pop;
 
   always_ff @(posedge clk) begin
     if (port_reset) begin
       queue_count <= '0;
-      queue_write <= '0;
-      queue_read <= '0;
+      queue_write <= QUEUE_DEPTH'(1);
+      queue_read <= QUEUE_DEPTH'(1);
       queue_filled <= '0;
     end else begin
       queue_count <= queue_count + 2'(fetch_valid) - 2'(queue_pop);
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (fetch_valid && queue_write == 2'(i)) queue_filled[i] <= 1'b1;
-        else if (queue_pop && queue_read == 2'(i)) queue_filled[i] <= 1'b0;
+        if (fetch_valid && queue_write[i]) queue_filled[i] <= 1'b1;
+        else if (queue_pop && queue_read[i]) queue_filled[i] <= 1'b0;
       end
-      if (fetch_valid) queue_write <= queue_write == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_write + 2'd1;
-      if (queue_pop) queue_read <= queue_read == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_read + 2'd1;
+      if (fetch_valid) queue_write <= {queue_write[QUEUE_DEPTH-2:0], queue_write[QUEUE_DEPTH-1]};
+      if (queue_pop) queue_read <= {queue_read[QUEUE_DEPTH-2:0], queue_read[QUEUE_DEPTH-1]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_valid) begin
-      queue_data[queue_write] <= fetch_data;
-      queue_kind[queue_write] <= fetch_kind;
-      queue_sop[queue_write] <= fetch_sop;
-      queue_eop[queue_write] <= fetch_eop;
-      queue_bytes[queue_write] <= fetch_bytes;
-      queue_adapter[queue_write] <= engine_index(out_grant);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (fetch_valid && queue_write[i]) begin
+        queue_data[i] <= fetch_data;
+        queue_kind[i] <= fetch_kind;
+        queue_sop[i] <= fetch_sop;
+        queue_eop[i] <= fetch_eop;
+        queue_bytes[i] <= fetch_bytes;
+        queue_adapter[i] <= engine_index(out_grant);
+      end
+    end
+  end
+
+  // Queue head, selected by the one-hot read pointer
+  logic [127:0] head_data;
+  logic [1:0]   head_kind;
+  logic         head_sop;
+  logic         head_eop;
+  logic [3:0]   head_bytes;
+  logic [2:0]   head_adapter;
+
+  always_comb begin
+    head_data = '0;
+    head_kind = '0;
+    head_sop = 1'b0;
+    head_eop = 1'b0;
+    head_bytes = '0;
+    head_adapter = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      head_data = head_data | (queue_data[i] & {128{queue_read[i]}});
+      head_kind = head_kind | (queue_kind[i] & {2{queue_read[i]}});
+      head_sop = head_sop | (queue_sop[i] & queue_read[i]);
+      head_eop = head_eop | (queue_eop[i] & queue_read[i]);
+      head_bytes = head_bytes | (queue_bytes[i] & {4{queue_read[i]}});
+      head_adapter = head_adapter | (queue_adapter[i] & {3{queue_read[i]}});
     end
   end
 
@@ -274,12 +300,12 @@ module u3a_hub_if
       choice_eop = 1'b1;
       choice_bytes = 4'd7;
     end else begin
-      choice_data = queue_data[queue_read];
-      choice_adapter = queue_adapter[queue_read];
-      choice_kind = queue_kind[queue_read];
-      choice_sop = queue_sop[queue_read];
-      choice_eop = queue_eop[queue_read];
-      choice_bytes = queue_bytes[queue_read];
+      choice_data = head_data;
+      choice_adapter = head_adapter;
+      choice_kind = head_kind;
+      choice_sop = head_sop;
+      choice_eop = head_eop;
+      choice_bytes = head_bytes;
     end
   end
 

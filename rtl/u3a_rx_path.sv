@@ -2,9 +2,7 @@
 module u3a_rx_path
   import u3a_pkg::*;
 #(
-  /* verilator lint_off UNUSEDPARAM */
   parameter int ENGINE = 0
-  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -17,7 +15,6 @@ module u3a_rx_path
   input  logic         payload_crc,
   output logic         credit_return_1,
   output logic         credit_return_2,
-  output logic         ingress_room,
   output logic         ingress_empty,
   input  logic [10:0]  hopid_out,
   output logic         payload_error,
@@ -52,8 +49,7 @@ module u3a_rx_path
   /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  localparam int INGRESS_DEPTH = 22;     // 16 beats of one TLP's reads plus the ready slack
-  localparam int INGRESS_SLACK = 6;      // pushes still due once the count is seen
+  localparam int INGRESS_DEPTH = 16;     // reads of one data TLP, the most it can hold
   localparam int PREFETCH_DEPTH = 4;     // covers the grant lead and the 3-cycle read
   localparam int HEADER_QUEUE_DEPTH = 5;
 
@@ -96,10 +92,9 @@ module u3a_rx_path
   // off the 128-bit write data.
   logic [INGRESS_DEPTH-1:0][127:0] ingress_data;
   logic [INGRESS_DEPTH-1:0]        ingress_crc;
-  logic [4:0]                      ingress_write;
-  logic [4:0]                      ingress_read;
+  logic [3:0]                      ingress_write;
+  logic [3:0]                      ingress_read;
   logic [4:0]                      ingress_count;
-  logic [4:0]                      ingress_count_next;
   logic                            ingress_push;
   logic                            ingress_pop;
   logic [127:0]                    arrival_data;
@@ -128,24 +123,19 @@ module u3a_rx_path
   assign buffer_write = item_done & ~item_crc;
   assign ingress_pop = queue_busy & item_done;
   assign ingress_push = arrival_valid & (queue_busy | ~item_done);
-  assign ingress_count_next = ingress_count + 5'(ingress_push) - 5'(ingress_pop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ingress_write <= '0;
       ingress_read <= '0;
       ingress_count <= '0;
-      ingress_room <= 1'b1;
       ingress_empty <= 1'b1;
       write_sequence <= '0;
       write_count <= '0;
     end else begin
-      ingress_count <= ingress_count_next;
-      if (ingress_push) ingress_write <= ingress_write == 5'(INGRESS_DEPTH - 1) ? '0 : ingress_write + 5'd1;
-      if (ingress_pop) ingress_read <= ingress_read == 5'(INGRESS_DEPTH - 1) ? '0 : ingress_read + 5'd1;
-      // The ready register in the hub interface and the hub-in, link and arrival registers
-      // still deliver beats after the count is seen here, hence the slack.
-      ingress_room <= ingress_count + 5'(INGRESS_SLACK) <= 5'(INGRESS_DEPTH);
+      ingress_count <= ingress_count + 5'(ingress_push) - 5'(ingress_pop);
+      if (ingress_push) ingress_write <= ingress_write + 4'd1;
+      if (ingress_pop) ingress_read <= ingress_read + 4'd1;
       ingress_empty <= queue_busy ? ingress_count == 5'd1 && ingress_pop && !ingress_push : !ingress_push;
       if (item_done & item_crc) begin
         write_sequence <= write_sequence + 3'd1;
@@ -162,6 +152,18 @@ module u3a_rx_path
       ingress_crc[ingress_write] <= arrival_crc;
     end
     if (item_done & item_crc) verdict_good[write_sequence[1:0]] <= item_data[0];
+  end
+
+  // QUEUE BOUND
+  // The queue grows only while a granted data TLP streams, by at most one
+  // beat for each of its 16 reads, and it starts empty, because a data TLP
+  // is requested only with the queue empty. The hub is never stalled, so a
+  // push into a full queue would overwrite a beat.
+  always_ff @(posedge clk) begin
+    if (!reset && ingress_push && !ingress_pop) begin
+      assert (ingress_count < 5'(INGRESS_DEPTH))
+        else $error("engine %0d: hub beat pushed into a full ingress queue", ENGINE);
+    end
   end
 
   // HEAD PACKET
@@ -233,8 +235,9 @@ module u3a_rx_path
   // rows each into the header memory. Eight headers can be outstanding, so at most five
   // wait in the queue while the memory is written and read.
   logic [HEADER_QUEUE_DEPTH-1:0][95:0] queue_header;
-  logic [2:0]   queue_write;
-  logic [2:0]   queue_read;
+  logic [HEADER_QUEUE_DEPTH-1:0] queue_write;   // one-hot
+  logic [HEADER_QUEUE_DEPTH-1:0] queue_read;    // one-hot
+  logic [95:0]  queue_head;
   logic [2:0]   queue_count;
   logic         queue_push;
   logic         queue_pop;
@@ -264,8 +267,15 @@ module u3a_rx_path
   // The source is chosen without the grant, which arrives late from the tunnel side and
   // only enables the load.
   assign head_load = bypass | queue_to_head | memory_to_head;
+  always_comb begin
+    queue_head = '0;
+    for (int i = 0; i < HEADER_QUEUE_DEPTH; i++) begin
+      queue_head = queue_head | (queue_header[i] & {96{queue_read[i]}});
+    end
+  end
+
   assign load_header = memory_to_head ? {memory_high, header_rdata}
-                     : queue_count != '0 ? queue_header[queue_read]
+                     : queue_count != '0 ? queue_head
                      : header_data;
 
   always_comb begin
@@ -280,8 +290,8 @@ module u3a_rx_path
       header_ce = 1'b1;
       header_we = 1'b1;
       header_addr = {3'd0, memory_write_entry, memory_row};
-      header_wdata = memory_row ? {32'd0, queue_header[queue_read][95:64]}
-                                : queue_header[queue_read][63:0];
+      header_wdata = memory_row ? {32'd0, queue_head[95:64]}
+                                : queue_head[63:0];
     end else if (memory_read_start) begin
       header_ce = 1'b1;
       header_addr = {3'd0, memory_read_entry, 1'b1};
@@ -290,8 +300,8 @@ module u3a_rx_path
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_write <= '0;
-      queue_read <= '0;
+      queue_write <= HEADER_QUEUE_DEPTH'(1);
+      queue_read <= HEADER_QUEUE_DEPTH'(1);
       queue_count <= '0;
       memory_row <= 1'b0;
       memory_write_entry <= '0;
@@ -301,8 +311,8 @@ module u3a_rx_path
       stored_count <= '0;
     end else begin
       queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
-      if (queue_push) queue_write <= queue_write == 3'(HEADER_QUEUE_DEPTH - 1) ? '0 : queue_write + 3'd1;
-      if (queue_pop) queue_read <= queue_read == 3'(HEADER_QUEUE_DEPTH - 1) ? '0 : queue_read + 3'd1;
+      if (queue_push) queue_write <= {queue_write[HEADER_QUEUE_DEPTH-2:0], queue_write[HEADER_QUEUE_DEPTH-1]};
+      if (queue_pop) queue_read <= {queue_read[HEADER_QUEUE_DEPTH-2:0], queue_read[HEADER_QUEUE_DEPTH-1]};
       if (queue_to_head) memory_row <= 1'b0;
       else if (memory_write) memory_row <= ~memory_row;
       if (memory_write & memory_row) memory_write_entry <= memory_write_entry + 3'd1;
@@ -316,7 +326,9 @@ module u3a_rx_path
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) queue_header[queue_write] <= header_data;
+    for (int i = 0; i < HEADER_QUEUE_DEPTH; i++) begin
+      if (queue_push && queue_write[i]) queue_header[i] <= header_data;
+    end
     if (memory_read_timer == 3'd3) memory_high <= header_rdata[31:0];
   end
 

@@ -22,19 +22,30 @@ module u3a_sram_256x64 (
   logic        read_done;  // the macro read at the last edge
   logic [63:0] macro_rdata;
   logic        capture_clk;
+  logic        macro_clk;
 
   // INPUT REGISTER
+  // ce_q loads every cycle. The other inputs load only for an access, so
+  // that they and the macro stay still while it is idle.
+  logic access;
+
+  assign access = bist_select ? bist_ce : ce;
+
   always_ff @(posedge clk) begin
-    if (bist_select) begin
-      ce_q <= bist_ce;
-      we_q <= bist_we;
-      addr_q <= bist_addr;
-      wdata_q <= bist_wdata;
-    end else begin
-      ce_q <= ce;
-      we_q <= we;
-      addr_q <= addr;
-      wdata_q <= wdata;
+    ce_q <= access;
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      if (bist_select) begin
+        we_q <= bist_we;
+        addr_q <= bist_addr;
+        wdata_q <= bist_wdata;
+      end else begin
+        we_q <= we;
+        addr_q <= addr;
+        wdata_q <= wdata;
+      end
     end
   end
 
@@ -42,13 +53,25 @@ module u3a_sram_256x64 (
   // shifting. The macro must not be accessed then.
   assign macro_ce = ce_q & ~scan_en;
 
+  // MACRO CLOCK GATE
+  // The macro's Liberty charges its clock pin on every edge, enabled or not,
+  // so its clock runs only in cycles with an access. The enable comes
+  // straight from ce_q. The gate passes the clock while shifting, when
+  // macro_ce keeps the macro idle.
+  u3a_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (ce_q),
+    .test_enable (scan_en),
+    .gclk        (macro_clk)
+  );
+
   // MACRO
   fakeram_256x64 u_macro (
     .rd_out  (macro_rdata),
     .addr_in (addr_q),
     .we_in   (we_q),
     .wd_in   (wdata_q),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce)
   );
 

@@ -394,8 +394,8 @@ module u3a_tunnel_if
   logic [SKID_DEPTH-1:0]        skid_eop;
   logic [SKID_DEPTH-1:0][3:0]   skid_bytes;
   logic [SKID_DEPTH-1:0][2:0]   skid_engine;
-  logic [4:0]                   skid_write;
-  logic [4:0]                   skid_read;
+  logic [SKID_DEPTH-1:0]        skid_write;      // one-hot
+  logic [SKID_DEPTH-1:0]        skid_read;       // one-hot
   logic [4:0]                   skid_count;
   logic                         skid_empty;
   logic                         port_free;
@@ -409,25 +409,49 @@ module u3a_tunnel_if
 
   always_ff @(posedge clk) begin
     if (port_reset) begin
-      skid_write <= '0;
-      skid_read <= '0;
+      skid_write <= SKID_DEPTH'(1);
+      skid_read <= SKID_DEPTH'(1);
       skid_count <= '0;
     end else begin
       skid_count <= skid_count + 5'(skid_push) - 5'(skid_pop);
-      if (skid_push) skid_write <= skid_write == 5'(SKID_DEPTH - 1) ? '0 : skid_write + 5'd1;
-      if (skid_pop) skid_read <= skid_read == 5'(SKID_DEPTH - 1) ? '0 : skid_read + 5'd1;
+      if (skid_push) skid_write <= {skid_write[SKID_DEPTH-2:0], skid_write[SKID_DEPTH-1]};
+      if (skid_pop) skid_read <= {skid_read[SKID_DEPTH-2:0], skid_read[SKID_DEPTH-1]};
     end
   end
 
   // Every gathered beat is written at skid_write, so that the write enables do not wait
   // for tunnel_out_ready. A beat that goes straight to the port does not move the pointer.
   always_ff @(posedge clk) begin
-    if (gather_valid) begin
-      skid_data[skid_write] <= gather_data;
-      skid_sop[skid_write] <= gather_sop;
-      skid_eop[skid_write] <= gather_eop;
-      skid_bytes[skid_write] <= gather_bytes;
-      skid_engine[skid_write] <= gather_engine;
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      if (gather_valid && skid_write[i]) begin
+        skid_data[i] <= gather_data;
+        skid_sop[i] <= gather_sop;
+        skid_eop[i] <= gather_eop;
+        skid_bytes[i] <= gather_bytes;
+        skid_engine[i] <= gather_engine;
+      end
+    end
+  end
+
+  // Skid head, selected by the one-hot read pointer
+  logic [127:0] skid_head_data;
+  logic         skid_head_sop;
+  logic         skid_head_eop;
+  logic [3:0]   skid_head_bytes;
+  logic [2:0]   skid_head_engine;
+
+  always_comb begin
+    skid_head_data = '0;
+    skid_head_sop = 1'b0;
+    skid_head_eop = 1'b0;
+    skid_head_bytes = '0;
+    skid_head_engine = '0;
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      skid_head_data = skid_head_data | (skid_data[i] & {128{skid_read[i]}});
+      skid_head_sop = skid_head_sop | (skid_sop[i] & skid_read[i]);
+      skid_head_eop = skid_head_eop | (skid_eop[i] & skid_read[i]);
+      skid_head_bytes = skid_head_bytes | (skid_bytes[i] & {4{skid_read[i]}});
+      skid_head_engine = skid_head_engine | (skid_engine[i] & {3{skid_read[i]}});
     end
   end
 
@@ -446,15 +470,15 @@ module u3a_tunnel_if
       tunnel_out_bytes <= '0;
       port_engine <= '0;
     end else if (port_free) begin
-      tunnel_out_sop <= skid_empty ? gather_sop : skid_sop[skid_read];
-      tunnel_out_eop <= skid_empty ? gather_eop : skid_eop[skid_read];
-      tunnel_out_bytes <= skid_empty ? gather_bytes : skid_bytes[skid_read];
-      port_engine <= skid_empty ? gather_engine : skid_engine[skid_read];
+      tunnel_out_sop <= skid_empty ? gather_sop : skid_head_sop;
+      tunnel_out_eop <= skid_empty ? gather_eop : skid_head_eop;
+      tunnel_out_bytes <= skid_empty ? gather_bytes : skid_head_bytes;
+      port_engine <= skid_empty ? gather_engine : skid_head_engine;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (port_free) tunnel_out_data <= skid_empty ? gather_data : skid_data[skid_read];
+    if (port_free) tunnel_out_data <= skid_empty ? gather_data : skid_head_data;
   end
 
   // TLP SENT

@@ -20,6 +20,9 @@ module fakeram7_128x64 (
   // least RUN_GAP idle cycles, longer than the 512 cycles in which BIST
   // leaves this macro idle while it walks the upper half. The idle count
   // starts at zero, so that accesses before reset are not taken for a run.
+  // The clock pin stops while the macro is idle, so idle cycles are counted
+  // from the time since the last access, in periods of the bench's core
+  // clock.
   localparam int FAULT_WORD = 101;
   localparam int RUN_GAP = 1000;
 
@@ -28,6 +31,8 @@ module fakeram7_128x64 (
   int run_index;
   int idle_cycles;
   int fault_lane;
+  real period_ns;
+  realtime last_access;
 
   initial begin
     string path;
@@ -42,14 +47,15 @@ module fakeram7_128x64 (
     end
     run_index = -1;
     idle_cycles = 0;
+    last_access = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
   end
 
   always @(posedge clk) begin
     if (ce_in === 1'b1) begin
+      idle_cycles = int'($floor(($realtime - last_access) / period_ns)) - 1;
       if (idle_cycles >= RUN_GAP && we_in === 1'b1 && addr_in === '0 && wd_in === '0) run_index++;
-      idle_cycles = 0;
-    end else if (idle_cycles < RUN_GAP) begin
-      idle_cycles++;
+      last_access = $realtime;
     end
     fault_lane = (engine_index + 5 * (run_index - 1)) % 8;
   end

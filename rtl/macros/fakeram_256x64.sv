@@ -19,7 +19,9 @@ module fakeram_256x64 (
   // runs every lane of every 256x64 macro is once the only failing one. A run
   // starts with a write of zeros to word 0 after at least RUN_GAP idle cycles.
   // The idle count starts at zero, so that accesses before reset are not
-  // taken for a run.
+  // taken for a run. The clock pin stops while the macro is idle, so idle
+  // cycles are counted from the time since the last access, in periods of
+  // the bench's core clock.
   localparam int FAULT_WORD = 165;
   localparam int RUN_GAP = 1000;
 
@@ -28,6 +30,8 @@ module fakeram_256x64 (
   int run_index;
   int idle_cycles;
   int fault_lane;
+  real period_ns;
+  realtime last_access;
 
   initial begin
     string path;
@@ -42,14 +46,15 @@ module fakeram_256x64 (
     end
     run_index = -1;
     idle_cycles = 0;
+    last_access = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
   end
 
   always @(posedge clk) begin
     if (ce_in === 1'b1) begin
+      idle_cycles = int'($floor(($realtime - last_access) / period_ns)) - 1;
       if (idle_cycles >= RUN_GAP && we_in === 1'b1 && addr_in === '0 && wd_in === '0) run_index++;
-      idle_cycles = 0;
-    end else if (idle_cycles < RUN_GAP) begin
-      idle_cycles++;
+      last_access = $realtime;
     end
     fault_lane = (engine_index + 5 * run_index) % 8;
   end
