@@ -66,8 +66,10 @@ module u3a_rx_path
   end
 
   always_ff @(posedge clk) begin
-    arrival_crc <= payload_crc;
-    arrival_beat <= payload_data;
+    if (payload_valid) begin
+      arrival_crc <= payload_crc;
+      arrival_beat <= payload_data;
+    end
   end
 
   // PAYLOAD CRC-32

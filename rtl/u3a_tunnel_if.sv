@@ -131,16 +131,19 @@ module u3a_tunnel_if
     else check_valid <= rx_valid;
   end
 
+  // The stage loads only with a beat, since every reader of it waits for check_valid.
   always_ff @(posedge clk) begin
-    check_data <= rx_data;
-    check_sop <= rx_sop;
-    check_eop <= rx_eop;
-    check_bytes <= rx_bytes;
-    check_hec_good <= hec_parallel(rx_data[31:8]) == rx_data[7:0];
-    check_pdf_known <= rx_data[31:28] >= PDF_HEADER && rx_data[31:28] <= PDF_LAST_BAD;
-    check_cost <= data_tlp_credits(rx_data[15:8]);
-    for (int e = 0; e < ENGINES; e++) begin
-      check_match[e] <= hopid_in[e] == rx_data[26:16];
+    if (rx_valid) begin
+      check_data <= rx_data;
+      check_sop <= rx_sop;
+      check_eop <= rx_eop;
+      check_bytes <= rx_bytes;
+      check_hec_good <= hec_parallel(rx_data[31:8]) == rx_data[7:0];
+      check_pdf_known <= rx_data[31:28] >= PDF_HEADER && rx_data[31:28] <= PDF_LAST_BAD;
+      check_cost <= data_tlp_credits(rx_data[15:8]);
+      for (int e = 0; e < ENGINES; e++) begin
+        check_match[e] <= hopid_in[e] == rx_data[26:16];
+      end
     end
   end
 
@@ -172,10 +175,12 @@ module u3a_tunnel_if
   end
 
   always_ff @(posedge clk) begin
-    in_data <= check_data;
-    in_sop <= check_sop;
-    in_eop <= check_eop;
-    in_bytes <= check_bytes;
+    if (check_valid) begin
+      in_data <= check_data;
+      in_sop <= check_sop;
+      in_eop <= check_eop;
+      in_bytes <= check_bytes;
+    end
   end
 
   // CREDITS OF DISCARDED TLPS
