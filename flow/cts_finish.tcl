@@ -9,10 +9,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc signal_pin {inst output} {
+# The clock input of a tree cell: CLK of a clock gate, else its one input.
+proc clock_input {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL"} {
+    return $clock
+  }
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL"} continue
-    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
       return $iterm
     }
   }
@@ -20,13 +24,13 @@ proc signal_pin {inst output} {
 }
 
 # MACRO CLOCKS
-# Each macro gets a clock buffer of its own, so that its 25 fF clock pin
-# slows no register's leaf net. The buffer is hung on the tree one to three
-# levels above the leaf of the wrapper's input registers, in the cell that
-# brings the macro's clock closest to MACRO_CLOCK_LEAD ahead of theirs. A
-# macro input must hold 50 ps after the clock and is fed from its register
-# through wire alone, while a write has about 500 ps of setup slack and a read
-# gains from an early clock.
+# Each macro's clock gate is hung on the tree one to three levels above the
+# leaf of the wrapper's input registers, in the cell and size that bring the
+# macro's clock closest to MACRO_CLOCK_LEAD ahead of theirs. A macro input
+# must hold 50 ps after the clock and is fed from its register through wire
+# alone, while a write has about 500 ps of setup slack and a read gains from
+# an early clock. The gate's enable comes straight from ce_q and has most of
+# the cycle.
 source [file join [file dirname [info script]] clock_report.tcl]
 set lead $::env(MACRO_CLOCK_LEAD)
 set hung 0
@@ -51,40 +55,35 @@ foreach inst [$block getInsts] {
   foreach level {1 2 3} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
-    set net [[signal_pin [$driver getInst] 0] getNet]
+    set net [[clock_input [$driver getInst]] getNet]
     lappend taps $net
   }
   if {![llength $taps]} {
     utl::error FLW 943 "The input registers of $name hang on no clock tree."
   }
 
-  set first_cell [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-  set buffer [odb::dbInst_create $block $first_cell "$wrapper.macro_clock_buffer"]
-  set clock_net [odb::dbNet_create $block "$wrapper.macro_clock"]
-  $clock_net setSigType CLOCK
-  [signal_pin $buffer 1] connect $clock_net
-  [$inst findITerm clk] connect $clock_net
-
-  # The buffer stands beside the clock pin, outside the halo, and is
+  # The gate stands beside the clock pin, outside the halo, and is
   # legalized below.
+  set gate [[[$inst findITerm clk] getNet] getFirstOutput]
+  set gate [$gate getInst]
   set pin_box [[$inst findITerm clk] getBBox]
   set macro_box [$inst getBBox]
   set gap [expr {round(2.5 * $micron)}]
   if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
-    set x [expr {[$macro_box xMin] - $gap - [[$buffer getMaster] getWidth]}]
+    set x [expr {[$macro_box xMin] - $gap - [[$gate getMaster] getWidth]}]
   } else {
     set x [expr {[$macro_box xMax] + $gap}]
   }
-  $buffer setLocation $x [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
+  $gate setLocation $x [$pin_box yMin]
+  $gate setPlacementStatus PLACED
 
   set best {}
   foreach tap $taps {
-    set input [signal_pin $buffer 0]
+    set input [$gate findITerm CLK]
     $input disconnect
     $input connect $tap
-    foreach cell $::env(CTS_BUF_LIST) {
-      $buffer swapMaster [[ord::get_db] findMaster $cell]
+    foreach cell $::env(MACRO_CLOCK_GATES) {
+      $gate swapMaster [[ord::get_db] findMaster $cell]
       estimate_parasitics -placement
       set miss [expr {abs([clock_arrival [timer_pin $inst clk] slow] - $target)}]
       if {![llength $best] || $miss < [lindex $best 0]} {
@@ -93,14 +92,14 @@ foreach inst [$block getInsts] {
     }
   }
   lassign $best miss tap cell
-  set input [signal_pin $buffer 0]
+  set input [$gate findITerm CLK]
   $input disconnect
   $input connect $tap
-  $buffer swapMaster [[ord::get_db] findMaster $cell]
+  $gate swapMaster [[ord::get_db] findMaster $cell]
   incr hung
 }
 global_connect
-utl::info FLW 944 "Hung $hung macro clock pins on the register tree."
+utl::info FLW 944 "Hung $hung macro clock gates on the register tree."
 
 # PORT BUDGETS
 # The constraints count port delays from the mean arrival at the registers,

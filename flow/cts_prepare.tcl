@@ -3,22 +3,27 @@
 # tree's layers have, so clock nets are estimated as M5.
 set_wire_rc -clock -layer M5
 
-# MACRO CLOCK PINS
-# The tree builder would give the SRAMs a tree of their own, clocked well
-# ahead of their wrapper registers. Their clock pins are taken off the clock
-# here, and cts_finish.tcl hangs each on the register tree of its wrapper.
+# MACRO CLOCK GATES
+# Each macro is clocked through its own clock gate. The tree builder would
+# balance the gate's input with the registers and clock the macro one gate
+# delay after its wrapper registers. The gates are taken off the clock here,
+# and cts_finish.tcl hangs each on the register tree of its wrapper.
 set block [ord::get_db_block]
-set macros 0
+set gates 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set clock_pin [$inst findITerm clk]
-  if {[$clock_pin getNet] eq "NULL"} {
+  set clock_net [[$inst findITerm clk] getNet]
+  if {$clock_net eq "NULL" || [$clock_net getFirstOutput] eq "NULL"} {
     utl::error FLW 940 "[$inst getName] has no clock."
   }
-  $clock_pin disconnect
-  incr macros
+  set gate [[$clock_net getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    utl::error FLW 946 "The clock of [$inst getName] comes from [$gate getName], not a clock gate."
+  }
+  [$gate findITerm CLK] disconnect
+  incr gates
 }
-utl::info FLW 941 "Took $macros macro clock pins off the clock for the tree builder."
+utl::info FLW 941 "Took $gates macro clock gates off the clock for the tree builder."
 
 # OUTPUT PORT BUFFERS
 # Scan stitching after placement hangs some scan_out ports straight on the
