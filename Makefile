@@ -206,6 +206,7 @@ PLACED_ODB = $(RESULTS)/3_place.odb
 .PHONY: ci model place-gate
 ci:
 	python3 -m pytest -q model tests/scripts
+	$(MAKE) -C formal proofs
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) place
 	$(OWN_CHECK) place_gate -- $(MAKE) place-gate

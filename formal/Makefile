@@ -3,6 +3,7 @@ RUMUR := rumur
 THREADS := 4
 CC := cc
 CFLAGS := -O2 -mcx16
+SBY := sby
 
 # MODELS
 # The two halves of the pipeline model share no state, so each is checked
@@ -14,6 +15,18 @@ retry_receive.source := retry_pipeline.m
 retry_receive.edits := TRANSMIT_SIDE=false
 retry_transmit.source := retry_pipeline.m
 retry_transmit.edits := RECEIVE_SIDE=false
+
+# SBY PROOFS
+# Each is a task of an sby file, run from this folder in a work folder of its
+# own. An undecided proof (UNKNOWN) fails like a counterexample.
+PROOFS := ingress_bound ingress_cover
+
+ingress_bound.sby := ingress_bound.sby
+ingress_bound.task := prove
+ingress_cover.sby := ingress_bound.sby
+ingress_cover.task := cover
+
+SBY_SOURCES := ingress_bound.sv ../rtl/u3a_rx_path.sv ../rtl/u3a_pkg.sv
 
 # VARIANTS EXPECTED TO FAIL
 VARIANTS := spec_duplicate no_window early_verdict reset_alone lost_lcrd \
@@ -81,16 +94,34 @@ no_fit.source := retry_pipeline.m
 no_fit.edits := RECEIVE_SIDE=false FIT_RULE=false
 no_fit.expect := deadlock
 
+# SBY variants fail with sby's return code 2 (an assertion failed).
+SBY_VARIANTS := ingress_free_grant ingress_bound15 ingress_lapped
+
+ingress_free_grant.sby := ingress_bound.sby
+ingress_free_grant.task := free_grant
+ingress_free_grant.expect := Assert failed in ingress_bound: queue_bound
+
+ingress_bound15.sby := ingress_bound.sby
+ingress_bound15.task := bound15
+ingress_bound15.expect := Assert failed in ingress_bound: queue_bound
+
+ingress_lapped.sby := ingress_bound.sby
+ingress_lapped.task := lapped
+ingress_lapped.expect := Assert failed in ingress_bound: queue_bound
+
 # RULES
-.PHONY: all models variants clean
+.PHONY: all models variants proofs clean
 .SECONDARY:
 .SECONDEXPANSION:
 
 all: models variants
 
-models: $(MODELS:%=$(BUILD)/%.pass)
+models: $(MODELS:%=$(BUILD)/%.pass) $(PROOFS:%=$(BUILD)/%.proved)
 
-variants: $(VARIANTS:%=$(BUILD)/%.fail)
+variants: $(VARIANTS:%=$(BUILD)/%.fail) $(SBY_VARIANTS:%=$(BUILD)/%.refuted)
+
+# The RTL proofs take seconds, so CI runs them with their variants.
+proofs: $(PROOFS:%=$(BUILD)/%.proved) $(SBY_VARIANTS:%=$(BUILD)/%.refuted)
 
 # Each edit NAME=VALUE rewrites the value of one switch constant.
 $(BUILD)/%.m: $$($$*.source) Makefile
@@ -115,6 +146,20 @@ $(BUILD)/%.pass: $(BUILD)/%.run
 
 $(BUILD)/%.fail: $(BUILD)/%.run
 	cd $(BUILD) && ./$*.run > $*.log 2>&1; test $$? -ne 0
+	grep -q '$($*.expect)' $(BUILD)/$*.log
+	@echo "$*: $($*.expect)"
+	@touch $@
+
+$(BUILD)/%.proved: $$($$*.sby) $(SBY_SOURCES) Makefile
+	@mkdir -p $(BUILD)
+	/usr/bin/time -f "$* %e s %M KB" $(SBY) -f -d $(BUILD)/$* $< $($*.task) \
+	  > $(BUILD)/$*.log 2>&1 || { tail -40 $(BUILD)/$*.log; exit 1; }
+	@grep -h "DONE\|reached cover\| s .* KB$$" $(BUILD)/$*.log
+	@touch $@
+
+$(BUILD)/%.refuted: $$($$*.sby) $(SBY_SOURCES) Makefile
+	@mkdir -p $(BUILD)
+	$(SBY) -f -d $(BUILD)/$* $< $($*.task) > $(BUILD)/$*.log 2>&1; test $$? -eq 2
 	grep -q '$($*.expect)' $(BUILD)/$*.log
 	@echo "$*: $($*.expect)"
 	@touch $@
