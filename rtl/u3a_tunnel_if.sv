@@ -376,12 +376,15 @@ module u3a_tunnel_if
     else gather_valid <= stream_left != '0;
   end
 
+  // The fields load only with a tile beat. Every reader waits for gather_valid.
   always_ff @(posedge clk) begin
-    gather_data <= tile_data;
-    gather_sop <= stream_first;
-    gather_eop <= stream_left == 5'd1;
-    gather_bytes <= tile_bytes;
-    gather_engine <= stream_engine;
+    if (stream_left != '0) begin
+      gather_data <= tile_data;
+      gather_sop <= stream_first;
+      gather_eop <= stream_left == 5'd1;
+      gather_bytes <= tile_bytes;
+      gather_engine <= stream_engine;
+    end
   end
 
   // The tiles' own framing must match the schedule.
