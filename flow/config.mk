@@ -71,6 +71,7 @@ export CTS_CLUSTER_DIAMETER = 20
 export CLOCK_MAX_SKEW = 30
 export CLOCK_MAX_SLEW = 70
 export MACRO_CLOCK_LEAD = 40
+export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 # Sizes tried for each macro's clock gate when it is hung on the tree
 export MACRO_CLOCK_GATES = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5

@@ -23,6 +23,22 @@ proc clock_input {inst} {
   return ""
 }
 
+# Whether a clock net lies behind a clock gate on its way from the root.
+proc behind_gate {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [clock_input $inst]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 # MACRO CLOCKS
 # Each macro's clock gate is hung on the tree one to three levels above the
 # leaf of the wrapper's input registers, in the cell and size that bring the
@@ -58,8 +74,19 @@ foreach inst [$block getInsts] {
     set net [[clock_input [$driver getInst]] getNet]
     lappend taps $net
   }
+
+  # The wrapper's input registers other than ce_q sit behind a gate enabled
+  # by the access request. A macro gate hung below it would lose the edge of
+  # the last access in a burst, so a tap behind any gate is never used.
+  set free_taps {}
+  foreach tap $taps {
+    if {![behind_gate $tap]} {
+      lappend free_taps $tap
+    }
+  }
+  set taps $free_taps
   if {![llength $taps]} {
-    utl::error FLW 943 "The input registers of $name hang on no clock tree."
+    utl::error FLW 943 "The input registers of $name offer no clock tap outside a clock gate."
   }
 
   # The gate stands beside the clock pin, outside the halo, and is

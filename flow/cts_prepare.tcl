@@ -3,12 +3,36 @@
 # tree's layers have, so clock nets are estimated as M5.
 set_wire_rc -clock -layer M5
 
+# CLOCK GATE SIZES
+# Synthesis gives every gate it adds the small RVT ICG, which at eight loads
+# takes about 60 ps and leaves a 70 ps edge at the slow corner. The tree puts
+# a gate's clock pin level with the registers, so the registers behind it
+# clock that much later than their neighbours, which costs setup on paths
+# they launch and hold buffers on paths they capture. The larger LVT gate
+# halves both.
+set block [ord::get_db_block]
+set gate_cell [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set resized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+  set drives_macro 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set drives_macro 1
+    }
+  }
+  if {$drives_macro} continue
+  $inst swapMaster $gate_cell
+  incr resized
+}
+detailed_placement
+utl::info FLW 947 "Gave $resized clock gates the cell $::env(CLOCK_GATE_CELL)."
+
 # MACRO CLOCK GATES
 # Each macro is clocked through its own clock gate. The tree builder would
 # balance the gate's input with the registers and clock the macro one gate
 # delay after its wrapper registers. The gates are taken off the clock here,
 # and cts_finish.tcl hangs each on the register tree of its wrapper.
-set block [ord::get_db_block]
 set gates 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
