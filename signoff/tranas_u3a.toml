@@ -71,13 +71,16 @@ modes = ["func", "bist"]
 reason = "each reset pin reaches a two-flop synchronizer in each clock domain"
 
 # POWER
-# Liberty gives each macro its own power at the workload's accesses. The
-# top-up lifts each 256x64 instance to the specification's 4 mW at full
-# access; Liberty already counts more than 2.5 mW for a 128x64.
+# Each macro's clock runs only when it is accessed, so Liberty gives it the
+# power of the workload's accesses alone. The IR run adds a full access on
+# top: the specification's 4 mW for a 256x64, and for a 128x64 the kit's
+# own 3.9 mW at a full clock, above the specification's 2.5 mW, which a
+# BIST run draws from every macro at once.
 [power]
 workload = "test=workload"
 mode = "func"
-macro_mw.fakeram_256x64 = 0.1
+macro_mw.fakeram_256x64 = 4.0
+macro_mw.fakeram7_128x64 = 3.9
 
 # Ports that the specification's budgets leave out of a mode
 [[timing.port]]
