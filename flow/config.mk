@@ -75,6 +75,11 @@ export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 # Sizes tried for each macro's clock gate when it is hung on the tree
 export MACRO_CLOCK_GATES = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5
+# Hold repair takes setup slack down to the setup margin, often on the shared
+# start of a critical path, and sign-off must keep about 11 ps of setup.
+export SETUP_SLACK_MARGIN = 15
+# Sign-off's extraction read one hold buffer's edge 5% over the slow limit.
+export SLEW_MARGIN = 10
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_finish.tcl

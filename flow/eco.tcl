@@ -32,8 +32,8 @@ utl::info FLW 950 "Routed: setup [format %.1f $setup] ps, hold [format %.1f $hol
 if {$setup < 0 || $hold < 0 || $limits > 0} {
   remove_fillers
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
   check_placement
