@@ -233,6 +233,10 @@ place-gate: $(PLACED_ODB)
 SIGNOFF_OUT = build/signoff/tranas_u3a
 SIGNOFF_JOBS = 4
 SPEC_MACRO_MW = fakeram_256x64=4.0 fakeram7_128x64=2.5
+# Workload power by cell group and engine, held to the release's target
+POWER_LIMIT_MW = 100
+POWER_GROUPS = python3 scripts/power_groups.py --def $(RESULTS)/6_final.def --limit-mw $(POWER_LIMIT_MW) \
+	$(addprefix --liberty ,$(CELL_LIBS)) $(addprefix --macro-liberty ,$(ADDITIONAL_LIBS))
 
 .PHONY: signoff
 signoff: views
@@ -243,6 +247,7 @@ signoff: views
 	$(OWN_CHECK) floorplan -- python3 scripts/check_floorplan.py $(PLACED_DEF) || failed=1; \
 	$(OWN_CHECK) macro_power -- python3 scripts/macro_power.py --config signoff/tranas_u3a.toml \
 		--instances $(SIGNOFF_OUT)/power/instances.tsv $(SPEC_MACRO_MW) || failed=1; \
+	$(OWN_CHECK) power_groups -- $(POWER_GROUPS) $(SIGNOFF_OUT)/power/instances.tsv || failed=1; \
 	$(OWN_CHECK) equivalence -- $(MAKE) equiv || failed=1; \
 	$(OWN_CHECK) fourstate -- $(MAKE) fourstate || failed=1; \
 	$(OWN_CHECK) scanshift -- $(MAKE) scanshift || failed=1; \

@@ -74,7 +74,9 @@ export MACRO_CLOCK_LEAD = 40
 export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 # Sizes tried for each macro's clock gate when it is hung on the tree
 export MACRO_CLOCK_GATES = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 5
+# Sign-off read hold at FF about 0.6 ps under the flow's own figure, on
+# scan shift paths between neighbouring flops.
+export HOLD_SLACK_MARGIN = 9
 # Hold repair takes setup slack down to the setup margin, often on the shared
 # start of a critical path, and sign-off must keep about 11 ps of setup.
 export SETUP_SLACK_MARGIN = 15
