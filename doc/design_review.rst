@@ -410,16 +410,110 @@ was written, before the review's report came back.
      - credit_delay, with maximum packets only.
      - not run at short sizes
 
+Release 1.1: queue depth and macro clock gates
+----------------------------------------------
+
+The plan of release 1.1 sizes the ingress queue to its bound of 16 with no
+room flag, and clocks each macro through a gate of its own. The changed plan
+was reviewed in the same way, by working the first access after a gate
+opens, BIST and scan through the gates, the queue at its bound after each
+reset, and the budgets of the gated paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 27 22 11
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - A1
+     - The wrapper's ``we_q``, ``addr_q`` and ``wdata_q`` sit behind an
+       inferred gate enabled by the access request. A macro gate hung on
+       that gated net gets no edge in the last cycle of a burst, so a lone
+       read or write is lost, and March C- fails at the next element.
+       Static timing shows nothing.
+     - high
+     - The flow hangs a macro gate only on a tree net with no clock gate
+       between it and the root, and stops if a wrapper offers none.
+     - gatesim: the bist run and every traffic run on the routed netlist.
+       ``flow/cts_finish.tcl`` refuses a tap behind a gate.
+     - passes
+   * - A2
+     - At 16 beats a hub beat can arrive in a cycle without a read. The
+       plan said a push into a full queue is lost and that the queue drains
+       once the stream ends.
+     - medium
+     - The oldest beat leaves in the same cycle and the flop array is read
+       before it is written, so the push is accepted. The assertion fires
+       only on a push without a pop. The plan states the drain rule.
+     - ingress_bound proof, whose property is that assertion, and its
+       cover, which reaches 16.
+     - passes
+   * - A3
+     - The plan named an induction proof that did not exist, and the
+       assertion does not survive synthesis.
+     - medium
+     - The proof ingress_bound runs in ``make model`` and in CI with three
+       variants that must fail. At gate level the testbench's end-to-end
+       scoreboard stands in for the assertion.
+     - ingress_bound and its variants. The assertion fired in ready_low and
+       flow on a copy whose data TLP did not wait for an empty queue
+       (run power_recovery).
+     - passes
+   * - A4
+     - An engine enabled while BIST owns its buffers would queue hub beats
+       that never reach the buffer.
+     - medium
+     - None needed. An ENABLE write that sets a bit while the BIST select is
+       set or BIST runs is refused, and the queue's pushes and pops do not
+       depend on the BIST mux.
+     - bist: the refused ENABLE write during the run.
+     - passes
+   * - A5
+     - The clocks section said the macro gates were tree sinks balanced
+       with their registers, while the gate section hangs them after the
+       tree, 40 ps ahead.
+     - low
+     - Text corrected.
+     - none needed
+     - fixed
+   * - A6
+     - The SRAM write budget left out the 40 ps clock lead and the 10%
+       macro derate, and the text said no logic lies between a macro pin
+       and its flop while ``scan_en`` gates the enable.
+     - low
+     - Budget corrected to 475 ps. The text names the gate on the enable.
+     - sign-off slack in func and bist.
+     - passes
+   * - A7
+     - The reset text said every wrapper gate's enable is ORed with the
+       reset, and that a disabled engine is cleared as by a core reset,
+       which would stop BIST.
+     - low
+     - Text corrected: the OR covers the BIST controller's gate, and BIST
+       is reset by the core reset alone.
+     - none needed
+     - fixed
+   * - A8
+     - The IR run carried 2.5 mW for a header macro, while each draws the
+       kit's 3.9 mW during BIST.
+     - low
+     - The top-up of a 128x64 is the kit's full-clock figure, 3.9 mW.
+     - sign-off ir and ``macro_power.py``.
+     - passes
+
 Known gaps in the covering tests
 --------------------------------
 
-- R1: ``hub_in_ready`` never falls outside a reset, so the ingress queue's six
-  spare entries and its room flag never come into use (6 x 129 flops an
-  engine). The handshake with ready low is exercised only around resets, and
-  in a copy of the RTL with the room threshold lowered to 10, where it fell 13
-  times and every scoreboard passed. The original requirement of ready_low,
-  that ``hub_in_ready`` must fall, stays in the testbench behind a plusarg and
-  fails.
+- R1: from release 1.1 the queue holds exactly its bound of 16 beats and has
+  no room flag, so ``hub_in_ready`` cannot fall outside a reset. The
+  handshake with ready low is exercised only around resets. The original
+  requirement of ready_low, that ``hub_in_ready`` must fall, stays in the
+  locked testbench behind ``+require_ready_low``, where it fails with
+  "hub_in_ready never fell".
 - Surviving mutants. The run bist_fault now moves a stuck cell over the byte
   lanes of both macro sizes in three BIST runs, and a compare held at equal
   is caught in 48 of 48 lanes when every engine is mutated. The mutant tool

@@ -162,16 +162,18 @@ The block builds its own tree from each clock pin, and no clock is divided or
 forwarded at its boundary. The two clocks meet only in the block's own
 synchronized crossing. The insertion delays below are the earliest and latest
 arrivals at the register and macro clock pins, with derates and without
-pessimism removal (closure_signoff, clock report). The spread is that of the whole
-tree and is not the skew between port registers.
+pessimism removal (release_1_1, the flow's final clock report). The spread is
+that of the whole tree and is not the skew between port registers. From
+release 1.1 each macro is clocked through its own clock gate, which opens
+only in cycles with an access.
 
 ======== ====== ============= =========== ===========
 clock    corner earliest (ps) latest (ps) spread (ps)
 ======== ====== ============= =========== ===========
-core_clk slow   281.7         406.3       124.7
-core_clk fast   169.0         248.5       79.5
-ring_clk slow   164.0         223.4       59.4
-ring_clk fast   102.0         135.3       33.3
+core_clk slow   268.7         404.7       136.1
+core_clk fast   159.4         247.4       88.0
+ring_clk slow   136.7         168.1       31.4
+ring_clk fast   83.8          105.1       21.3
 ======== ====== ============= =========== ===========
 
 Every data port is registered in a flop placed against its pin. The outside

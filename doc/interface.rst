@@ -184,17 +184,15 @@ header announced are discarded and counted as a link error. A command word
 whose bits [10:8] are not zero counts as a bad command, and the second slot of
 a command beat is read only when ``bytes`` is 15.
 
-Every hub beat for an engine passes its ingress queue of 22 beats on the way
+Every hub beat for an engine passes its ingress queue of 16 beats on the way
 to the receive buffer, and waits there while the buffer is read for
-``tunnel_out``. ``hub_in_ready`` is low in a cycle when any engine's queue held
-more than 16 beats two cycles before, and high otherwise once the ports have
-opened after reset. The 6 spare entries take the beats still due after the
-queue's count is seen. A queue grows only in cycles when a hub beat arrives
-for the engine while its buffer is being read for a data TLP. An engine whose
-queue holds beats starts no data TLP, and a TLP's reads are 16, so a queue
-never holds more than 16 beats, and ``hub_in_ready`` stays high once the
-ports have opened. It is low only around a core reset (see Resets), and a
-beat offered while it is low is not transferred and stays on the port.
+``tunnel_out``. A queue grows only in cycles when a hub beat arrives for the
+engine while its buffer is being read for a data TLP. An engine whose queue
+holds beats starts no data TLP, and a TLP's reads are 16, so a queue never
+holds more than 16 beats. ``hub_in_ready`` does not depend on the queues. It
+is high in every cycle once the ports have opened after reset and low only
+around a core reset (see Resets), and a beat offered while it is low is not
+transferred and stays on the port.
 
 The CRC-32 of a forwarded payload is checked at its CRC beat. A mismatch does
 not stop the packet. Its last TLP carries the bad verdict, and the error counter

@@ -37,6 +37,28 @@ closure_signoff), and the release run on the same layout gave SIGNOFF PASS.
 The block is handed to chip integration with the views that ``make views``
 builds from that layout and the Tranas-U3A integration notes.
 
+Release 1.1
+-----------
+
+Release 1.1 gives back area and power that the 1.0 RTL spent without
+function, in the same outline and at every target of the specification, and
+is judged by the testbench of 1.0 unchanged. Its changes are:
+
+* The ingress queue holds 16 beats, its proved bound, with no room flag
+  (Ingress queue bound below).
+* The hub-out queue, the tunnel-out skid and the header queue use one-hot
+  pointers, so no read can pass the end of its array.
+* Each macro is clocked through a gate of its own, and the wrapper's input
+  bits load only for an access (Macro clock gates below).
+* Pipeline registers whose readers all wait for a valid bit load only with a
+  beat: the receive path's arrival register and the tunnel interface's check,
+  engine and gather stages.
+* The flow gives the gates that synthesis adds the LVT ICGx2 and aims setup
+  repair at +15 ps, with a hold margin of 9 ps.
+
+The run record power_recovery gives the cause and the figures of each change,
+and release_1_1 the sign-off of the release.
+
 RTL freeze
 ----------
 
@@ -131,20 +153,54 @@ a hub burst to one adapter can write every cycle. The rules are:
 * The reads of a granted TLP win the port for their 16 cycles. A four-entry
   prefetch covers the grant lead and the three-cycle read, so a granted TLP
   always streams at one beat a cycle.
-* Every hub beat for the engine passes a 22-beat ingress queue on its way to
-  the buffer, and waits there while the buffer is being read. The depth is the
-  16 beats of one TLP's reads plus 6 beats that can still arrive after the
-  queue's room flag falls, since both the flag and ``hub_in_ready`` are
-  registered.
-* ``hub_in_ready`` falls only when some engine's queue holds more than 16
-  beats. In the flow run, one adapter's maximum packets back to back never
-  brought it low (0 cycles, against a testbench bound of 20).
+* Every hub beat for the engine passes a 16-beat ingress queue on its way to
+  the buffer, and waits there while the buffer is being read. The queue has
+  no room flag, and ``hub_in_ready`` does not depend on it.
 * An engine whose ingress queue holds a beat is not granted a data TLP (P2). A
   burst to one adapter therefore finishes before that engine's next TLP, and
   the queue drains without a read in the way.
 
-The queue is most of a tile's registers (22 beats of 129 bits, about 2,840
-flops, run trial_synthesis). Its depth follows from P2 and stays.
+Ingress queue bound
+~~~~~~~~~~~~~~~~~~~
+
+The queue depth is a correctness condition, because the hub is never stalled
+and a beat pushed into a full queue is lost. In one cycle at most one hub beat
+arrives for the engine and at most one item leaves the queue. The count rises
+only in a cycle in which a payload beat arrives and the buffer port is taken
+by a read, and then by one. The bound follows from three rules of the RTL:
+
+* While the queue holds a beat, a read is issued only together with a stream
+  pop, a prefetched beat leaving for ``tunnel_out``. A data TLP streams at most
+  16 beats.
+* A data TLP is requested only when the queue is empty, no stream runs and the
+  prefetch holds four beats (or every beat of a shorter TLP). Until the grant
+  arrives, which is one cycle after the request register, the prefetch stays
+  full and nothing is read, so arriving beats go straight to the buffer. The
+  queue is therefore empty when a stream starts.
+* After the stream no read is issued while the queue holds a beat, and no new
+  data TLP is requested until it is empty. A header TLP has no stream.
+
+The worst sequence is the grant of a 16-beat data TLP whose packet has more
+payload waiting, with a hub beat for the same engine in each of the 16 stream
+cycles. Each of the 16 reads then keeps one beat in the queue, which reaches
+16. A beat that arrives while the queue is full and nothing is read is
+accepted, because the oldest beat leaves for the buffer in the same cycle
+and the flop array is read before it is written. The queue drains one beat
+in each cycle without a hub beat for the engine, and starts no new data TLP
+until it is empty. It is sized to that bound.
+
+We rejected a smaller queue with a room flag. The flag would have to fall six
+beats early, for the registered ``hub_in_ready`` and the hub-in, link and
+arrival registers, so a queue of fewer than 22 entries would stall the whole
+hub port during a burst into a stream, which is the case that P2 was made to
+avoid. Release 1.0 held 22 entries and a flag that never fell (R1), and 1.1
+drops the six spare entries, 774 flops an engine with their write decode and
+read multiplexer.
+
+The bound is proved by induction on ``u3a_rx_path`` with the grant rule of
+``u3a_tunnel_if`` as the assumption (``make model``), and every testbench run
+and gate-level simulation carries an assertion in the RTL that fails on a push
+into a full queue.
 
 Header credits toward the hub
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -417,14 +473,15 @@ tunnel output                    709 - 355 - 21 - 80                        250 
 SRAM read                        218 ps access with a 10% derate, 10 um to  410 ps
                                  the capture flop, 15 ps setup, 21 ps
                                  uncertainty
-SRAM write                       80 ps, gate for scan, 20 um, 50 ps setup   520 ps
+SRAM write                       80 ps, gate for scan, 20 um, 50 ps setup   475 ps
+                                 with a 10% derate, 40 ps macro clock lead
 ring ports                       45% of 5 ns each way                       large
 ================================ ========================================== ========
 
 Each port register is placed against its pin. No functional SRAM path has an
 exception. The BIST mux sits ahead of the input register, and the compare acts
 on the captured data a cycle later, so no test logic lies between a macro pin
-and its flop. The constraints derate the macros by 10% instead of 5%, because
+and its flop, except the AND with ``scan_en`` on the enable pin. The constraints derate the macros by 10% instead of 5%, because
 their model has a typical corner only.
 
 The placed design meets 709 ps at the slow corner with scan flops, clock
@@ -480,7 +537,8 @@ is given this die and core by coordinates, with the core's corner at
 (2.052, 2.160) um where the flow first placed it, so the outline stays fixed
 whatever the RTL gives. ``make utilization`` reports the standard cells'
 share of the fixed core after each synthesis. At the frozen RTL it is 44.9%
-of the core less the macros and 30.8% of the whole core.
+of the core less the macros and 30.8% of the whole core. The RTL of release
+1.1 (89,173 cells, 32,975 registers) fills 41.8% and 28.7%.
 The macros take 31% of the core. After scan swap, buffering and repair the
 placed design fills 69% (38,859 um2).
 
@@ -597,14 +655,28 @@ design under the workload run. That is 3.6 to 4.7 W/mm2 over the core, and
 0.29 to 0.38 A on each rail at 0.7 V, the typical corner at which the IR run
 works. The limit is a static drop of 3% on each rail, which is 21 mV there.
 
-The kit's Liberty already gives each macro about 3.9 mW at a full clock
-(1.345 pJ on each clock edge and 0.13 mW leakage), 128x64 included. The IR run
-therefore counts Liberty's power of each instance first and tops it up to the
-specification's figure, never below it, and lists each instance's power
-(R13). That counts 20 x 4.0 + 10 x 3.9 = 119 mW for the macros, where adding
-the specification's figures on top would count 222 mW. In the signed-off run
-the workload gave 171.9 mW, 120.1 mW of it in the macros, and the static drop
-was 1.45% on VDD and 1.55% on VSS (closure_signoff).
+The kit's Liberty gives each macro about 3.9 mW at a full clock (1.345 pJ on
+each clock edge and 0.13 mW leakage), 128x64 included. In 1.0 every macro
+clock ran in every cycle, so the IR run counted Liberty's power of each
+instance and topped each 256x64 up by 0.1 mW to the specification's 4 mW. In
+the signed-off 1.0 run the workload gave 171.9 mW, 120.1 mW of it in the
+macros, and the static drop was 1.45% on VDD and 1.55% on VSS
+(closure_signoff).
+
+From 1.1 a macro's clock runs only in cycles with an access, so its Liberty
+power follows its access rate. At 20 Gb/s a data buffer is written once and
+read once for each beat, one beat in nine cycles each way, so a data macro is
+clocked in about 22% of the cycles and should draw about 0.13 + 0.22 x 3.8 =
+1.0 mW. A header macro is accessed a few cycles a packet and draws little more
+than its leakage (estimates). The IR run must still carry a full access on
+every macro, so the top-up in the sign-off configuration is a whole full
+access on top of each instance's workload power: the specification's 4.0 mW
+for a 256x64, and for a 128x64 the kit's own 3.9 mW at a full clock, which is
+above the specification's 2.5 mW and is what every header macro draws during
+a BIST run. The IR run then counts about 20 x 5.0 + 10 x 4.05 = 140 mW for
+the macros (estimate), against the 120 mW of 1.0, and every instance stays
+above its specified figure whatever its workload. The own script
+``macro_power.py`` holds each instance to that.
 
 Clocks, resets and modes
 ------------------------
@@ -612,13 +684,12 @@ Clocks, resets and modes
 Clocks
 ~~~~~~
 
-``core_clk`` drives one tree. Its sinks are 36,526 flops, 3,500 clock gates
-and the 30 macro clock pins, which are balanced with their wrapper registers
+``core_clk`` drives one tree. Its sinks are about 33,000 flops and 3,300
+clock gates. The 30 macro clock gates are hung on that tree after it is
+built, 40 ps ahead of their wrapper registers (see Macro clock gates below),
 instead of hanging on a separate tree (R12). Every macro input has a 50 ps
-hold check at every corner against a wire-only path from its input register.
-The wrapper's input registers are skewed late by about one buffer, or hold
-cells are budgeted, one or two for each of the 2,210 macro inputs
-(20 x 74 + 10 x 73). The routing run will report the count.
+hold check at every corner against a wire-only path from its input register,
+and the enable pin against one AND gate.
 
 The clock gates are ICGs with SE on ``scan_en``.
 
@@ -626,18 +697,63 @@ The clock gates are ICGs with SE on ``scan_en``.
 gate                     count    enable
 ======================== ======== ============================================
 BIST controller          5        BIST activity, or the core reset
+macro clock              30       ``ce_q``, an access in this cycle
 capture register         30       read in the previous cycle (data only)
-inferred by synthesis    3,465    where at least 8 register bits share an
-                                  enable
+inferred by synthesis    about    where at least 8 register bits share an
+                         3,300    enable, among them each wrapper's input
+                                  register (an access in the next cycle)
 ======================== ======== ============================================
 
 Every flop resets synchronously, because no ASAP7 scan flop has an asynchronous
-reset. A gated flop needs edges during reset, so each wrapper gate's enable is
-ORed with its domain's synchronized reset (R8). An inferred gate's enable is
+reset. A gated flop with a reset needs edges during reset, so the enable of
+each hand-placed gate ahead of such flops (the BIST controller's) is ORed
+with its domain's synchronized reset (R8). An inferred gate's enable is
 the condition under which its flops load, and a synchronous reset is one of
-those conditions. The capture registers hold data only and need no reset.
-Synthesis ties the test enable of the gates it adds, and the flow moves it to
-``scan_en``.
+those conditions. The macro and capture gates take no reset term, because the
+capture registers hold data only and the macros have no reset. Synthesis ties the test enable of the gates it adds,
+and the flow moves it to ``scan_en``.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+The kit's macro Liberty charges the clock pin on every edge, whether the
+macro is enabled or not, so in 1.0 every macro drew its full-clock power of
+about 3.8 mW. From 1.1 each wrapper clocks its macro through an ICG of its own
+(``u_macro_gate``), enabled by ``ce_q``:
+
+* ``ce_q`` is loaded every cycle from the wrapper's access request, which the
+  BIST mux selects, so a BIST access opens the gate as a functional one does.
+  The other input bits (``we_q``, ``addr_q``, ``wdata_q``) load only when an
+  access is requested, and synthesis gates them as one group.
+* The request for an access at edge n+1 is registered in ``ce_q`` at edge n.
+  The gate's latch is open while the clock is low, so it passes edge n+1 and
+  the macro sees that edge with its inputs loaded at edge n, exactly as
+  without the gate. The gate must hang on an ungated branch of the tree: the
+  wrapper's other input bits sit behind an inferred gate that closes in the
+  last cycle of a burst, and a macro gate below it would lose that edge. The
+  flow refuses any tap that lies behind a clock gate. The first cycle after a closed gate is therefore an
+  ordinary access. The enable is a flop output, so the gate's setup check
+  has nearly the whole cycle.
+* The capture register loads at edge n+2 from the read at edge n+1. Its own
+  gate is unchanged, and the macro holds ``rd_out`` while its clock is
+  stopped.
+* While shifting, SE passes the clock and ``macro_ce`` (``ce_q`` and not
+  ``scan_en``) keeps the macro idle, as in 1.0. A capture cycle clocks the
+  macro exactly when the shifted-in ``ce_q`` is set.
+* During a core reset the logic behind each request is held, so the gates
+  stay closed and the macros idle. An engine held disabled is in the same
+  state, except that its BIST controller, which is reset by the core reset
+  alone, can still open the gates through the BIST mux.
+
+A gate adds its own delay between the tree and the macro clock pin. The flow
+takes each macro's gate off the clock before the tree is built, as 1.0 did
+with the macro pin, and hangs it afterwards on the register tree one to three
+levels above the leaf of its wrapper's input registers. It picks the level and
+the gate size (ICGx1 to ICGx5, LVT) that bring the macro's clock closest to
+40 ps ahead of those registers (``MACRO_CLOCK_LEAD``), which is what the
+dedicated clock buffer of 1.0 did. The read path therefore keeps its early
+launch, and the macro inputs keep their hold margin. The gate stands beside
+the macro's clock pin, so the gated net is a few microns of wire.
 
 ``ring_clk`` drives the ring node and the ring half of the crossing only.
 
@@ -722,8 +838,12 @@ strips and never mix clock domains, so the ring flops have a chain of their
 own on the highest scan bit. SCAN_CHAINS became 42 at the first placement,
 whose 35,703 core flops needed 40 core chains. The RTL changes for timing
 added 583 flops, and 42 chains are now exactly enough. If the core flops pass
-36,900 (41 x 900), SCAN_CHAINS must rise. The scan shift simulation has not
-been run on the current placement.
+36,900 (41 x 900), SCAN_CHAINS must rise. ``make signoff`` runs the scan
+shift simulation on the routed netlist.
+
+Release 1.1 has 32,975 scan flops, 32,735 of them on the core clock, so the
+same 42 chains hold 798 or 799 core flops each and 240 ring flops
+(release_1_1, chain report).
 
 BIST runs March C- (10 operations an address) with two data backgrounds on all
 30 macros in parallel, so the 256-deep macros set the length.
