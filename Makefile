@@ -231,7 +231,7 @@ place-gate: $(PLACED_ODB)
 # the project's own checks, and fails at the end if any of them failed. It
 # runs outside CI, and records its figures in runs/signoff.csv.
 SIGNOFF_OUT = build/signoff/tranas_u3a
-SIGNOFF_JOBS = 4
+SIGNOFF_JOBS = 6
 SPEC_MACRO_MW = fakeram_256x64=4.0 fakeram7_128x64=2.5
 # Workload power by cell group and engine, held to the release's target
 POWER_LIMIT_MW = 100

@@ -376,15 +376,24 @@ module u3a_tunnel_if
     else gather_valid <= stream_left != '0;
   end
 
-  // The fields load only with a tile beat. Every reader waits for gather_valid.
+  // The fields load only with a tile beat. Every reader waits for gather_valid,
+  // but the port register copies the sideband while idle, so it resets.
   always_ff @(posedge clk) begin
-    if (stream_left != '0) begin
-      gather_data <= tile_data;
+    if (port_reset) begin
+      gather_sop <= 1'b0;
+      gather_eop <= 1'b0;
+      gather_bytes <= '0;
+      gather_engine <= '0;
+    end else if (stream_left != '0) begin
       gather_sop <= stream_first;
       gather_eop <= stream_left == 5'd1;
       gather_bytes <= tile_bytes;
       gather_engine <= stream_engine;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_left != '0) gather_data <= tile_data;
   end
 
   // The tiles' own framing must match the schedule.

@@ -19,4 +19,8 @@ first_signoff (whole2)            sign-off     +18.3    0        +3.6     0 shor
 first_signoff (whole4)            sign-off     +17.7    0        +4.5     0 short   0     40,736 pl
 cut_through, cut_route            GDS          +5.6     0        +6.1     0 short   0     39,144 pl
 closure_signoff                   sign-off     +11.0    0        +6.7     0 short   0     39,144 pl
+power_recovery, flow1             sign-off     +10.4    0        +7.0     0 short   0     -
+power_recovery, flow2             sign-off     +16.0    0        +5.4     0 short   0     38,247 pl
+power_recovery, flow3             GDS          -0.6     -0.6     +8.2     0 short   0     -
+power_recovery, flow4             sign-off     +29.2    0        +6.1     0 short   0     -
 ================================= ============ ======== ======== ======== ========= ===== ============
