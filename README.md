@@ -9,15 +9,16 @@ scan. This build has five engines (ENGINES = 5) and 30 SRAM macros.
 
 ![Routed layout: signal routing on M2 to M7, macros in mirrored pairs against the north and south edges](runs/routed.png)
 
-**Release 1.0: commit `d99f95c`, SIGNOFF PASS.** `make signoff` on a clean checkout of commit `d99f95c`
-rebuilt the GDS, the views and every check: the whole `signoff run` in the
-modes func, bist and shift at the slow, typical and fast corners, recorded
-in `runs/signoff.csv`, and the project's own scripts (run closure_signoff in
-`runs/closure_signoff.rst`). Later commits change only documents and run
-records. The figures below come from that run unless another run is named.
-`signoff run signoff/tranas_u3a.toml --release` on the same layout then gave
-SIGNOFF PASS with 29 checks passed, the recorded figures among them, and
-release 1.0 is that commit with its layout and views.
+**Release 1.1 is not signed off.** `make signoff` on a clean checkout of commit
+`c4bc0c3` gave SIGNOFF FAIL on two checks, both listed in `signoff/pending`:
+setup at SS of -11.6 ps on a scan input path that carries 12 hold buffers, and
+port skew of 41.2 ps against 35.5 ps (run release_1_1 in
+`runs/release_1_1.rst`). Every own script passed. Workload power fell from
+169.9 to 63.1 mW (macros 118.1 to 20.9 mW), synthesized cells from 95,051 to
+89,287 and registers from 36,806 to 32,975 (`runs/power_recovery.rst`). The
+release run was not run. The table below still gives release 1.0
+(commit `d99f95c`, SIGNOFF PASS), which is rebuilt by `git checkout d99f95c`
+and `make signoff` with `build/` empty.
 
 | target | limit | measured | run |
 |---|---|---|---|
