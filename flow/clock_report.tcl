@@ -12,6 +12,36 @@ proc timer_pin {inst pin} {
   return [get_pins [string cat [string map {\\ {}} [$inst getName]] / $pin]]
 }
 
+# The clock input of a tree cell: CLK of a clock gate, else its one input.
+proc clock_input {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL"} {
+    return $clock
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Whether a clock net lies behind a clock gate on its way from the root.
+proc behind_gate {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [clock_input $inst]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }

@@ -2,7 +2,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
+set corners $::env(CORNERS)
+
+# Port registers may lie this far from the mean after the ECO; sign-off
+# allows 5% of the period, 35.4 ps, and read up to 2.5 ps more than this
+# extraction. A moved clock input looks for a tree net within the radius.
+set port_window 25.0
+set tap_radius 25.0
+set tap_fanout 30
 
 # Extracted parasitics, read for each corner. Read once, they leave the fast
 # corner's hold a few ps off.
@@ -14,27 +23,27 @@ proc extract_for_corners {spef} {
   }
 }
 
+# The written constraints name the register that stood at the mean arrival
+# when the tree was built. Routing moves the tree, so the port budgets are
+# read again from the constraints, which find the register at the mean now.
+proc read_budgets {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(CONSTRAINTS_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 proc violations {} {
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   set limits [regexp -all -line {\(VIOLATED\)} $text]
   return [list [worst_slack -max] [worst_slack -min] $limits]
 }
 
-# EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_for_corners $spef
-lassign [violations] setup hold limits
-utl::info FLW 950 "Routed: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $limits limit violations."
-
-# ECO ROUND
 # Fillers come out so that repairs find room, the touched nets are routed
 # again from their old wires, and the fillers go back in.
-if {$setup < 0 || $hold < 0 || $limits > 0} {
+proc eco_route {body} {
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin $::env(SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  uplevel 1 $body
   detailed_placement
   check_placement
   global_route -end_incremental
@@ -42,14 +51,41 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
+}
 
+define_process_corner -ext_model_index 0 X
+
+# ECO ROUNDS
+# Each round starts from extracted parasitics and the budgets at the present
+# mean. Port register clocks are mended in the first two rounds, since a moved clock changes
+# the slack of every path at those registers, then setup, hold and limits.
+set rounds 4
+for {set round 1} {1} {incr round} {
   extract_for_corners $spef
+  read_budgets
   lassign [violations] setup hold limits
-  utl::info FLW 951 "After the ECO: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $limits limit violations."
+  set moves [port_clock_moves core_clk $corners $port_window $tap_radius $tap_fanout]
+  utl::info FLW 950 "Round $round: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $limits limit violations, [llength $moves] port clock moves."
+  if {$round > $rounds} break
+  if {[llength $moves] && $round <= 2} {
+    eco_route {
+      apply_clock_moves $moves
+    }
+  } elseif {$setup < 0 || $hold < 0 || $limits > 0} {
+    eco_route {
+      repair_design -slew_margin $::env(SLEW_MARGIN)
+      repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    }
+  } else {
+    break
+  }
 }
 
 # REPORTS
 report_clocks $::env(REPORTS_DIR)/5_4_eco_clocks.txt
+set port_offset [report_port_clocks $::env(REPORTS_DIR)/5_4_eco_ports.txt core_clk $corners]
+utl::info FLW 951 "After the ECO: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $limits limit violations, port registers within [format %.1f $port_offset] ps of the mean."
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_4_eco_limits.txt
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
