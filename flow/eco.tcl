@@ -8,10 +8,15 @@ set corners $::env(CORNERS)
 
 # Port registers may lie this far from the mean after the ECO; sign-off
 # allows 5% of the period, 35.4 ps, and read up to 2.5 ps more than this
-# extraction. A moved clock input looks for a tree net within the radius.
+# extraction. A moved clock input looks for a tree net within the radius
+# whose pins see at most 60 ps at the slow corner, or 75 ps for a clock
+# gate. A register moved to a net at 79 ps read 62 ps at the typical corner,
+# over sign-off's 60 ps for register clock pins.
 set port_window 25.0
 set tap_radius 25.0
 set tap_fanout 30
+set tap_slew 60.0
+set gate_tap_slew 75.0
 
 # Extracted parasitics, read for each corner. Read once, they leave the fast
 # corner's hold a few ps off.
@@ -64,7 +69,7 @@ for {set round 1} {1} {incr round} {
   extract_for_corners $spef
   read_budgets
   lassign [violations] setup hold limits
-  set moves [port_clock_moves core_clk $corners $port_window $tap_radius $tap_fanout]
+  set moves [port_clock_moves core_clk $corners $port_window $tap_radius $tap_fanout $tap_slew $gate_tap_slew]
   utl::info FLW 950 "Round $round: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $limits limit violations, [llength $moves] port clock moves."
   if {$round > $rounds} break
   if {[llength $moves] && $round <= 2} {

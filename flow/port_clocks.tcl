@@ -95,13 +95,25 @@ proc tree_taps {clock} {
   return $taps
 }
 
+# The worst slew at a net's load pins, over the corners.
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [timer_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 # Moves that bring each port register outside the window back to the mean.
 # A unit whose port registers lie further than window from the mean at any
-# corner may move its clock input to a tree net with a pin within radius.
-# The new arrival is taken as the arrival at that pin, and the net with the
-# smallest worst offset wins if it gains at least 3 ps. Returns
-# {unit net offset_before offset_after} lists.
-proc port_clock_moves {clock corners window radius max_fanout} {
+# corner may move its clock input to a tree net with a pin within radius,
+# whose load pins see at most max_slew, or gate_slew for a clock gate, whose
+# output edge hardly follows its input's. The new arrival is taken as the
+# arrival at that pin, and the net with the smallest worst offset wins if it
+# gains at least 3 ps. Returns {unit net offset_before offset_after} lists.
+proc port_clock_moves {clock corners window radius max_fanout max_slew gate_slew} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set means [register_mean $clock $corners]
@@ -128,6 +140,7 @@ proc port_clock_moves {clock corners window radius max_fanout} {
     if {$worst <= $window} continue
 
     set input [clock_input $unit]
+    set slew_limit [expr {[string match ICG* [[$unit getMaster] getName]] ? $gate_slew : $max_slew}]
     set here [list {*}[$unit getLocation]]
     set now {}
     foreach corner $corners {
@@ -151,6 +164,10 @@ proc port_clock_moves {clock corners window radius max_fanout} {
         }
       }
       if {$nearest eq "" || $distance > $radius} continue
+      if {![info exists slews($net)]} {
+        set slews($net) [load_slew $net]
+      }
+      if {$slews($net) > $slew_limit} continue
       set shift {}
       set pin [timer_pin [$nearest getInst] [[$nearest getMTerm] getName]]
       foreach corner $corners old $now {
