@@ -505,6 +505,99 @@ reset, and the budgets of the gated paths.
      - sign-off ir and ``macro_power.py``.
      - passes
 
+Release 1.1: port clock moves
+-----------------------------
+
+The routed layout of ``c4bc0c3`` failed sign-off's port skew, and the ECO
+stage now moves the clocks of port registers that lie far from the mean
+(Port register clocks in the plan). This change to the clock plan was
+reviewed in the same way, by working a moved wrapper gate against its
+macro's lead, moves onto the other clock, several gates onto one leaf,
+shift hold at moved chain ends, and a register that no net can mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 27 22 11
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - K1
+     - A mean over both clocks puts every ring register off by far more than
+       25 ps, and a move could then hang a ring flop on a ``core_clk`` net
+       near the north strip.
+     - high
+     - The stage takes only ``core_clk`` registers, their own mean, and
+       ``core_clk`` tree nets. The plan says so.
+     - sign-off clocks, port skew of each clock, and crossings.
+     - passes
+   * - K2
+     - A chain end can be a wrapper input register. Moving its gate 30 to
+       40 ps earlier takes as much from the macro's 40 ps lead, and hold at
+       all 73 macro inputs of that wrapper with it.
+     - high
+     - None in the move. The ECO's hold repair mends the macro inputs, which
+       the flow's final clock report counts: 48 to 112 hold cells per tile
+       against 11 to 46 before the moves, worst macro input hold +18.0 ps.
+       Moving the macro gate with its wrapper's gate is left for later.
+     - sign-off slack, hold at FF in every mode.
+     - passes
+   * - K3
+     - Moves are chosen on arrivals and slews from before any move, and
+       several gates may pick one leaf, which then arrives later for all its
+       sinks.
+     - medium
+     - Each net takes at most 30 loads, and after the moves the stage routes,
+       extracts and judges every port register again, with a second round of
+       moves. The final report lists the worst offsets.
+     - flow report of the port registers (within 24.2 ps); sign-off clocks.
+     - passes
+   * - K4
+     - A unit moved to the mean rather than just inside the window costs its
+       enable and data paths more slack than needed, and can push a second
+       port register behind the same gate out.
+     - medium
+     - The winning net minimizes the worst offset of every port register
+       behind the unit, so a gate's other port registers count. The larger
+       moves are left, and the repair after them restores setup.
+     - sign-off slack, setup at SS in every mode.
+     - passes
+   * - K5
+     - A moved chain end loses hold on its shift path by the size of the
+       move, and BIST paths into moved wrapper registers lose setup.
+     - medium
+     - The ECO repairs in the flow's mode, in which ``scan_en`` and the BIST
+       selects are free, so shift and BIST paths are repaired. The plan says
+       so.
+     - sign-off slack in shift and bist.
+     - passes
+   * - K6
+     - A register that no net within 25 um can bring inside the window stays
+       where it is, and the flow's extraction reads about 2.5 ps less than
+       sign-off's.
+     - medium
+     - The stage reports it. Sizing the gate or a delay cell is not tried.
+     - sign-off clocks.
+     - passes on this layout
+   * - K7
+     - The repair order was not stated, and limits repaired last could undo
+       setup and hold.
+     - low
+     - Limits, then setup, then hold, then routing and a new judgement. The
+       plan says so.
+     - none needed
+     - fixed
+   * - K8
+     - One reference register serves both corners.
+     - low
+     - None needed. The constraints take the register whose worse offset
+       over the corners is smallest.
+     - sign-off slack.
+     - passes
+
 Known gaps in the covering tests
 --------------------------------
 

@@ -755,6 +755,55 @@ dedicated clock buffer of 1.0 did. The read path therefore keeps its early
 launch, and the macro inputs keep their hold margin. The gate stands beside
 the macro's clock pin, so the gated net is a few microns of wire.
 
+Port register clocks
+~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at all registers, and the
+specification holds every register on a port path within 5% of the period
+(35.4 ps) of that mean. In the functional modes the path from ``scan_in`` to
+the first flop of each chain, and from the last flop to ``scan_out``, is timed
+too, so the 704 port registers include the chain ends, which scan stitching
+picks by place. In 1.1 many of those sit behind inferred gates, which add
+about 35 ps, and routing moved one half of the tree by up to 30 ps against
+the estimate that the tree was built on. The routed layout of ``c4bc0c3`` had
+port registers from -34 to +41 ps off the mean.
+
+The ECO stage (``flow/eco.tcl``, ``flow/port_clocks.tcl``) therefore judges
+the ``core_clk`` port registers on the extracted routed layout, against the
+mean over every ``core_clk`` register at each corner. The ring's 122 port
+registers lie within 4 ps of their own mean and are left alone. Each round of
+the stage starts from extracted parasitics and reads the constraints again,
+so that the port budgets count from the register now nearest the mean at
+both corners. Then it does the following:
+
+* For a port register more than 25 ps off the mean at either corner, it
+  moves the clock input of the gate in front of it, or of the register itself
+  where no gate is, to another ``core_clk`` tree net with no clock gate
+  between it and the root. The net must have a pin within 25 um, at most 30
+  loads, and at most 60 ps of slew at its pins at the slow corner (75 ps for
+  a gate, whose output edge hardly follows its input's). The arrival at that
+  pin is taken as the new one, and the net that leaves the worst port
+  register behind the unit closest to the mean wins if it gains 3 ps. A gate
+  moves with all its registers, which keep their gating, test enable and
+  scan order.
+* Moves are made in the first two rounds only. After them the moved nets are
+  routed again, extracted, and every port register is judged afresh.
+* Once no move is left, it repairs limits, then setup, then hold, in the
+  flow's mode, where ``scan_en`` and the BIST selects are free, so shift and
+  BIST paths are repaired with the functional ones. The repaired nets are routed again,
+  and the next round judges the result, four rounds at most.
+
+A register that no net brings inside the window is reported and left for
+sign-off's clocks check to judge. The written constraints of the earlier
+stages name the register that stood at the mean when the tree was built, and
+by the routed layout of ``c4bc0c3`` that register was 15 ps from it: the flow
+read +4.0 ps of setup where sign-off read -11.6 ps on a scan input path.
+
+A move costs slack at the unit's paths. When a wrapper's input registers
+move earlier, the macro's 40 ps lead shrinks by as much, and the hold
+repair puts more buffers in front of the macro pins (design review, row
+K2).
+
 ``ring_clk`` drives the ring node and the ring half of the crossing only.
 
 Resets
