@@ -618,6 +618,12 @@ Known gaps in the covering tests
   request, so an ungated register changes no port. On the transmit pair a
   waiting header now sits in the capture register, and the same mutant fails
   every run.
+- Bit 4 of the receive header queue's one-hot write pointer in engine 4, held
+  high, survives. Every push then also writes the last entry, and after the
+  pointer turns, more entries with it. A read returns a wrong header only when
+  the queue holds two headers or more, and the testbench never queues two
+  headers in that engine. The testbench is locked for release 1.1, so no run
+  was added.
 - The condition ``running`` in the BIST sequencer's fail logic, held high,
   survives. The extra cycles come after a finished run, when every engine has
   stopped its gated clock with its last fail bit set, so ``fail`` cannot

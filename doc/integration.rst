@@ -170,17 +170,18 @@ only in cycles with an access.
 ======== ====== ============= =========== ===========
 clock    corner earliest (ps) latest (ps) spread (ps)
 ======== ====== ============= =========== ===========
-core_clk slow   268.7         404.7       136.1
-core_clk fast   159.4         247.4       88.0
-ring_clk slow   136.7         168.1       31.4
-ring_clk fast   83.8          105.1       21.3
+core_clk slow   252.1         414.9       162.8
+core_clk fast   151.9         275.0       123.1
+ring_clk slow   132.5         163.4       30.9
+ring_clk fast   83.3          102.8       19.5
 ======== ====== ============= =========== ===========
 
 Every data port is registered in a flop placed against its pin. The outside
 may use the budgets below on each direction of a port. They are counted from
 the mean clock arrival at the block's registers. The constraints take the
-register nearest that mean as the reference pin, and the clock tree is built
-to keep the port registers within 30 ps of it. The minimum delay outside is 0,
+register nearest that mean as the reference pin, and the ECO stage keeps the
+port registers within 25 ps of the mean in the flow's extraction (22.7 ps in
+sign-off, release_1_1). The minimum delay outside is 0,
 so hold is met inside the block with no help from the neighbor.
 
 =================================== ======== ============================= ======
@@ -354,15 +355,19 @@ pin, so the chip must reach every strap.
 ====================================== ============================ ================================
 figure                                 value                        source
 ====================================== ============================ ================================
-power under the workload, TT           171.9 mW, of which 120.1 mW  sign-off power and IR
-                                       in the macros (estimate)     (closure_signoff)
-static drop under the workload         1.45% VDD, 1.55% VSS         the same run
-power at default activity, SS          254 mW, of which 118 mW in   closure_signoff, finish report
+power under the workload, TT           63.2 mW, of which 20.9 mW    sign-off power, split by
+                                       in the macros (estimate)     ``power_groups.py`` (release_1_1)
+power that the IR run carries          182.2 mW, of which 139.9 mW  sign-off power and IR
+                                       in the macros                (release_1_1)
+static drop                            2.74% VDD, 1.72% VSS         the same run
+power at default activity, SS          200 mW, of which 73 mW in    release_1_1, finish report
                                        the macros (estimate)
-power at default activity, FF          335 mW, of which 118 mW in   closure_signoff, finish report
+power at default activity, FF          277 mW, of which 73 mW in    release_1_1, finish report
                                        the macros (estimate)
 ====================================== ============================ ================================
 
-The finish report uses the timer's default
+The IR run carries each macro's workload power and a whole full access on
+top (4.0 mW for a 256x64, 3.9 mW for a 128x64), so the chip's grid should
+plan for the second figure. The finish report uses the timer's default
 switching activity, not the workload, and gives the macros the same power at
 both corners because their Liberty has one corner.

@@ -487,7 +487,9 @@ their model has a typical corner only.
 The placed design meets 709 ps at the slow corner with scan flops, clock
 gates, 5% OCV and 21 ps of uncertainty, before the clock tree is built. After
 routing, sign-off reads +11.0 ps of setup at the slow corner and +6.7 ps of
-hold at the fast one, in every mode (closure_signoff).
+hold at the fast one, in every mode (closure_signoff). Release 1.1 reads
++16.0 ps and +9.4 ps, with the port registers within 22.7 ps of the mean
+(release_1_1).
 
 =============================== ======== ======== ======= ===========
 run placement_timing            WNS ps   TNS ps   cells   inferred
@@ -1040,8 +1042,9 @@ no_fit              deadlock after a lost LGOOD
 Verification status
 -------------------
 
-The testbench's twelve runs all pass on the cut-through RTL (design check 14
-of 14 items, bench check 16 of 16, bench of commit 97a5b3b).
+The testbench of release 1.0, unchanged, passes all twelve runs on the RTL of
+release 1.1 (design check 14 of 14 items, bench check 16 of 16, release_1_1
+on commit 6fba2f3). The figures below are the same as in 1.0.
 
 ============================== ============== ========= ====================
 figure                         target         measured  run
@@ -1060,4 +1063,7 @@ rate at 256 and 512 bytes      20 Gb/s        20.00     sizes
 The 18.0 Gb/s at 64 bytes is the hub-bus bound above, not a requirement.
 Coverage, gate-level simulation, equivalence, the four-state and scan shift
 simulations, routing, extraction, IR and timing of the cut-through RTL were
-run by the whole sign-off run of ``make signoff`` (closure_signoff).
+run by the whole sign-off run of ``make signoff`` (closure_signoff), and of
+release 1.1 by the same target on commit 6fba2f3 (release_1_1): lines and
+branches 99.2% and 99.2%, mutants 93.3% and 95.0%, and the bist run on the
+routed netlist from four starts.

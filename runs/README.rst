@@ -23,4 +23,6 @@ power_recovery, flow1             sign-off     +10.4    0        +7.0     0 shor
 power_recovery, flow2             sign-off     +16.0    0        +5.4     0 short   0     38,247 pl
 power_recovery, flow3             GDS          -0.6     -0.6     +8.2     0 short   0     -
 power_recovery, flow4             sign-off     +29.2    0        +6.1     0 short   0     -
+release_1_1, c4bc0c3              sign-off     -11.6    -16.8    +7.2     0 short   0     -
+release_1_1, 6fba2f3              sign-off     +16.0    0        +9.4     0 short   0     37,306 pl
 ================================= ============ ======== ======== ======== ========= ===== ============
