@@ -55,6 +55,9 @@ is judged by the testbench of 1.0 unchanged. Its changes are:
   engine and gather stages.
 * The flow gives the gates that synthesis adds the LVT ICGx2 and aims setup
   repair at +15 ps, with a hold margin of 9 ps.
+* The ECO stage reads the port budgets again on the routed layout and moves
+  the clocks of port registers that lie far from the mean (Port register
+  clocks below).
 
 The run record power_recovery gives the cause and the figures of each change,
 and release_1_1 the sign-off of the release.
