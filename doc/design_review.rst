@@ -776,8 +776,8 @@ of its own, and hold at FF with the new margin.
    * - L21
      - The plan gave no release 1.2 figures.
      - high
-     - The README and run release_1_2 give the sign-off figures of the
-       candidate beside those of 1.0 and 1.1.
+     - The README and run release_1_2 give the sign-off figures of
+       release 1.2 beside those of 1.0 and 1.1.
      - release_1_2.
      - fixed
    * - L22

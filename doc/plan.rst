@@ -79,8 +79,10 @@ the clock tree after routing, with the RTL, the outline and the testbench of
 * The ECO stage moves a macro's gate buffer with its wrapper's gate.
 
 The run record hold_recovery gives the cause and the figures of each change,
-and release_1_2 the sign-off of the candidate, commit 6ae6100, whose
-figures the README quotes beside those of 1.0 and 1.1.
+and release_1_2 the sign-off of release 1.2, commit 6ae6100: one ``make
+signoff`` on a clean checkout gave SIGNOFF PASS with every own script
+passing, and the release run on the same layout gave SIGNOFF PASS. The
+README quotes its figures beside those of 1.0 and 1.1.
 
 RTL freeze
 ----------

@@ -1,5 +1,5 @@
-Release 1.2 candidate sign-off
-==============================
+Release 1.2 sign-off
+====================
 
 ``make signoff`` ran once as one target on a clean clone of commit 6ae6100,
 with ``build/`` empty, in 68 minutes. It rebuilt synthesis, the flow to
@@ -7,7 +7,8 @@ GDS and the views, ran the whole ``signoff run`` with ``--record`` (figures
 in runs/signoff.csv) and every own script, and exited 0. The clean
 clone gave the same DEF as the working build of the same commit (SHA-1
 39381b5be2ff46fe96d986db688f8b63665fffd1). The release run (``signoff run signoff/tranas_u3a.toml
---release``) on this layout has not run yet, so 1.2 is not released.
+--release``) on the same clone and layout then gave SIGNOFF PASS, so commit
+6ae6100 is release 1.2.
 
 make signoff
 ------------
@@ -43,7 +44,7 @@ and the own scripts::
     CHECK scanshift: pass
     CHECK hold_cells: pass
 
-Figures of the candidate:
+Figures of the release:
 
 =============================== ==================== ====================
 figure                          limit                6ae6100
@@ -62,6 +63,27 @@ power the IR run carries        -                    182.0 mW
 BIST                            50,000 cycles        5,670
 hold cells                      6,000 (own target)   3,040
 =============================== ==================== ====================
+
+Release run
+-----------
+
+``signoff run signoff/tranas_u3a.toml --release -j 6 --out
+build/signoff/release`` on the same clone and layout took 64 minutes, exited
+0 and compared every figure against the record of ``make signoff``. Its
+lock check passed (3 of 3 items), and its report ends::
+
+    PASS  exceptions   3 of 3 items passed, 3818 s
+    PASS  clocks       24 of 24 items passed, 3819 s
+    PASS  constrained  26 of 26 items passed, 3820 s
+    PASS  sdc          33 of 33 items passed, 3820 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS tranas_u3a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of ``make signoff`` (setup +33.0 ps, hold +11.4 ps,
+181.99 mW carried by the IR run, 20,178 um2 of standard cells).
 
 Worst paths
 -----------
@@ -137,7 +159,6 @@ commit      outcome
 Not checked
 -----------
 
-- The release run of this layout.
 - Three mutants survive, as in 1.1 (design review, known gaps).
 - The ECO's rule that moves a macro's gate buffer with its wrapper's gate is
   not exercised, since the layout needs no port clock move.

@@ -9,15 +9,17 @@ scan. This build has five engines (ENGINES = 5) and 30 SRAM macros.
 
 ![Routed layout of release 1.2: signal routing on M2 to M7, macros in mirrored pairs against the north and south edges](runs/routed.png)
 
-**Release 1.2 candidate: commit `6ae6100`, `make signoff` SIGNOFF PASS, every own script passing. The
-release run (`signoff run --release`) has not run yet, so release 1.1
-(commit `6fba2f3`) stays the signed-off release.** Release 1.2 gives back the
+**Release 1.2: commit `6ae6100`, SIGNOFF PASS from `make signoff`, with every own
+script passing, and SIGNOFF PASS from the release run (`signoff run --release`)
+on the same layout.** Release 1.2 gives back the
 area that release 1.1 spent on hold repair and on mending the clock tree
 after routing, and fixes the power grid at the 1.1 IR peak. The RTL, the
 constraints and the testbench are those of 1.1, and the testbench of 1.0
 judges it unchanged. `make signoff` on a clean checkout of commit `6ae6100`,
 with `build/` empty, rebuilt the GDS, the views and every check (run
-release_1_2 in `runs/release_1_2.rst`, figures in `runs/signoff.csv`). Later
+release_1_2 in `runs/release_1_2.rst`, figures in `runs/signoff.csv`), and
+the release run on that layout compared every figure with the record and
+passed (same run record). Later
 commits change only documents and run records. The figures below come from
 that run unless another run is named.
 
@@ -103,7 +105,10 @@ as runs closure_signoff and release_1_1 recorded.
 
 ## Closed and open
 
-Closed in the 1.2 candidate:
+Closed in 1.2:
+- Release 1.2 signs off: SIGNOFF PASS from `make signoff` on a clean
+  checkout of commit `6ae6100` and from the release run on its layout
+  (run release_1_2), with the testbench of 1.0 unchanged.
 - Hold cells: 3,040 against 19,084 in 1.1 and the target of 6,000, with
   hold at FF and setup at SS met in every mode (figures above).
 - The ECO stage makes no port clock move (20 in 1.1), and a macro's gate
@@ -111,15 +116,12 @@ Closed in the 1.2 candidate:
   review, row K2).
 - Static IR drop: 1.08% on VDD and 1.45% on VSS, against the target of
   2.0% on each rail.
-- The worst setup and hold paths of the candidate layout, with their clock
+- The worst setup and hold paths of the release layout, with their clock
   arrivals and hold cells, are in `runs/release_1_2.rst` (`make worst-paths`).
 - The changed plan was reviewed again (`doc/design_review.rst`, rows L1 to
   L25).
 
 Open:
-- The release run of commit `6ae6100` (`signoff run signoff/tranas_u3a.toml
-  --release` on the layout of `make signoff`) has not run, so 1.2 is not yet
-  released.
 - Routed standard-cell area fell by 1,202.8 um2, 8.7 um2 less than the
   1,211.5 um2 that the removed hold cells took. On the finer power grid the
   tree builder makes 95 more buffers than on the 1.1 grid, and five layouts
