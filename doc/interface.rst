@@ -93,7 +93,7 @@ Header packet
 bits          field
 ============= =================================================================
 [4:0]         packet type: 0x00 LMP, 0x04 TP, 0x08 DP, 0x0C ITP
-[47:32]       data length in bytes, DP headers only, 0 to 1,024
+[47:32]       data length in bytes, DP headers only, 0 to 1,024 by the protocol
 [95:0]        the 12-byte header, carried unchanged through the tunnel
 [111:96]      CRC-16 over bits [95:0]
 [115:112]     header sequence number (HSEQ), link control word bit [3:0]
@@ -102,8 +102,17 @@ bits          field
 ============= =================================================================
 
 A DP header uses a type-1 header credit, and every other type uses a type-2
-credit. A DP header with a length above zero is followed by its DPP. A
-length above 1,024 is outside the protocol.
+credit. A DP header with a length above zero is followed by its DPP.
+
+The data length is one 16-bit field, bits [47:32], wherever the block reads
+it: on ``hub_in``, in a header TLP from ``tunnel_in`` (bits [79:64] of its
+beat) and inside the engines. A length above 1,024 is outside the protocol.
+The block still accepts such a header on either side and drops it with its
+payload, so that no packet of another length reaches the far side and no
+engine writes outside its own buffer space. The USB 3.2 link layer
+acknowledges a header on its CRC-16 and CRC-5 alone and leaves errors in the
+payload to the protocol layer, so the drop happens after the link check
+(see Receiving from the hub and Tunnel-in handling).
 
 Data packet payload
 ~~~~~~~~~~~~~~~~~~~
@@ -174,11 +183,17 @@ that says it waits for LRTY. A header beat for engine ``e`` is handled so:
 #. A bad CRC-16 or CRC-5, or any other HSEQ than the expected one, is answered
    with LBAD (argument zero). The header is discarded, the error counter counts
    it, and the engine waits for LRTY.
-#. Otherwise the engine answers LGOOD with the header's HSEQ, advances the
-   expected sequence number modulo 16 and forwards the header.
+#. Otherwise the engine answers LGOOD with the header's HSEQ and advances the
+   expected sequence number modulo 16. It forwards the header, unless it is
+   a DP header with a length above 1,024 (an oversize header). An oversize
+   header is dropped, its DPP is discarded up to its ``eop`` whatever its
+   length, its type-1 credit is returned at once with an LCRD, and the error
+   counter counts it as a header error.
 
 The data beats that follow a discarded header are discarded too, up to their
-``eop``, and are not counted. An LRTY from the hub clears the wait, and an LRTY
+``eop``, and are not counted. A resent copy of an oversize header (rule 2)
+is answered and discarded like any other copy, and returns no credit, since
+its first copy did. An LRTY from the hub clears the wait, and an LRTY
 that arrives while the engine does not wait is ignored. Data beats that no
 header announced are discarded and counted as a link error. A command word
 whose bits [10:8] are not zero counts as a bad command, and the second slot of
@@ -198,6 +213,13 @@ The CRC-32 of a forwarded payload is checked at its CRC beat. A mismatch does
 not stop the packet. Its last TLP carries the bad verdict, and the error counter
 counts it.
 
+A forwarded packet is cut into TLPs by its header's length, and its payload
+is written into the 64 beats that its type-1 credit reserves. A DPP whose
+length differs from its header's is not detected. Its packet still leaves
+with the header's length and the verdict of its CRC-32, but its payload bytes
+are undefined. A DPP longer than 64 payload beats writes its later beats over
+the start of its own 64 beats, never over another packet's.
+
 Header credits toward the hub
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -207,7 +229,9 @@ A type-1 credit stands for a header slot and a reservation of 64 beats (a
 maximum payload) in the receive data buffer, so four type-1 credits reserve the
 whole buffer. It is returned once the header and the last TLP of its payload
 have left on ``tunnel_out``, or once the header has left for a DP header of
-length zero. The hub must hold a credit of the matching type
+length zero. The credit of an oversize header is owed from the second cycle
+after the header and leaves as the next LCRD of its engine (see Hub-out
+order). The hub must hold a credit of the matching type
 for each new header it sends. A header sent without one is outside the
 protocol.
 
@@ -353,10 +377,21 @@ Tunnel-in handling
 
 A TLP is routed to the engine whose ingress HopID equals its HopID. A TLP with a
 bad HEC, a HopID that no engine has or a reserved PDF is discarded and counted
-in TUNNEL_DROPS. A TLP with a known HopID and a reserved PDF still has its
-credits returned. A data TLP that no open packet of its path awaits, such as
+in TUNNEL_DROPS. A header TLP whose header is a DP header with a length above
+1,024 is handled as one with a reserved PDF. A TLP with a known HopID and a
+reserved PDF, or with such a header, still has its credits returned. A data TLP that no open packet of its path awaits, such as
 one whose header TLP was dropped for a bad HEC, is discarded uncounted and its
-credits are returned. ``tunnel_in_ready`` is high whenever the block is out of
+credits are returned. The data TLPs that follow a dropped oversize header are
+discarded in this way, whatever lengths they carry. A header TLP arrives
+only after the last data TLP of the packet before it on its path, so an
+oversize header TLP never meets an open packet.
+
+The far adapter cuts each packet into data TLPs by its header's length, so
+the data TLPs of a packet with a length of 1,024 or less add up to that
+length. A packet whose data TLPs do not is outside the protocol, and its
+engine's buffer and path credits are then undefined until a core reset or
+until the engine is disabled and enabled again. Other engines are not
+affected. ``tunnel_in_ready`` is high whenever the block is out of
 reset, because the path credits guarantee buffer space. A TLP sent without
 credits is outside the protocol.
 
@@ -441,6 +476,8 @@ address        name            type  reset        fields
                                                   [23:16] link errors
 ============== =============== ===== ============ ================================
 
+Header errors count headers answered with LBAD and oversize headers from the
+hub. TUNNEL_DROPS counts oversize header TLPs with the other dropped TLPs.
 HOPID of engine ``e`` resets to egress and ingress ``16 + e``. The fail bits of
 BIST_RESULT are, from bit 0: ``rx_lo``, ``rx_hi``, ``tx_lo``, ``tx_hi``,
 ``rx_hdr``, ``retry_hdr``. Counters saturate at all ones. A RETRY_TIMEOUT write
