@@ -30,6 +30,7 @@ SBY_SOURCES := ingress_bound.sv ../rtl/u3a_rx_path.sv ../rtl/u3a_pkg.sv
 
 # VARIANTS EXPECTED TO FAIL
 VARIANTS := spec_duplicate no_window early_verdict reset_alone lost_lcrd \
+            refuse_oversize forward_oversize keep_oversize_credit copy_returns_credit \
             bypass_ignores_list lrty_overtakes withdraw_beat early_unit_return \
             free_before_read resend_frees read_before_write free_last_unit \
             verdict_at_header no_fit
@@ -53,6 +54,22 @@ reset_alone.expect := every header slot has one owner
 lost_lcrd.source := link_messages.m
 lost_lcrd.edits := LOSE_LCRD=true
 lost_lcrd.expect := every header slot has one owner
+
+refuse_oversize.source := link_messages.m
+refuse_oversize.edits := ACK_OVERSIZE=false
+refuse_oversize.expect := liveness property "link returns to rest" violated
+
+forward_oversize.source := link_messages.m
+forward_oversize.edits := DROP_OVERSIZE=false
+forward_oversize.expect := oversize header forwarded
+
+keep_oversize_credit.source := link_messages.m
+keep_oversize_credit.edits := OVERSIZE_LCRD=false
+keep_oversize_credit.expect := every header slot has one owner
+
+copy_returns_credit.source := link_messages.m
+copy_returns_credit.edits := COPY_KEEPS_CREDIT=false
+copy_returns_credit.expect := every header slot has one owner
 
 bypass_ignores_list.source := retry_pipeline.m
 bypass_ignores_list.edits := TRANSMIT_SIDE=false BYPASS_CHECKS_LIST=false

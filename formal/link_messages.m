@@ -19,6 +19,10 @@ const
   ENGINE_RECEIVES: true; -- the engine is rx (hub to engine), else tx
   LOSE_COMMANDS: true;  -- LGOOD, LBAD and LRTY can be lost to a bad CRC-5
   LOSE_LCRD: false;     -- LCRD can be lost to a bad CRC-5
+  ACK_OVERSIZE: true;   -- an oversize DP header with good CRCs gets LGOOD
+  DROP_OVERSIZE: true;  -- an accepted oversize header is dropped with its DPP
+  OVERSIZE_LCRD: true;  -- its type-1 credit is returned at once
+  COPY_KEEPS_CREDIT: true; -- a resent copy of it returns no credit
 
 type
   Seq: 0..MODULUS-1;
@@ -38,6 +42,7 @@ type
     seq: Seq;               -- HEADER, LGOOD
     ctype: CreditType;      -- HEADER, LCRD
     tag: Tag;               -- HEADER
+    oversize: boolean;      -- HEADER, DP header longer than 1,024 bytes
     bad: boolean;           -- PAYLOAD sent with its CRC-32 inverted
   end;
 
@@ -49,6 +54,7 @@ type
   Entry: record
     ctype: CreditType;
     tag: Tag;
+    oversize: boolean;
     bad: boolean;
   end;
 
@@ -67,6 +73,8 @@ type
   Pending: record
     ctype: CreditType;
     tag: Tag;
+    oversize: boolean;
+    dropped_after: Tag;     -- oversize headers dropped before the next one listed
     header_sent: boolean;
     verdict: Verdict;
   end;
@@ -78,7 +86,7 @@ type
     payload_due: boolean;
     count: ListCount;
     list: array [ListIndex] of Pending;
-    lcrd_due: array [CreditType] of Credits;
+    lcrd_due: array [CreditType] of ListCount;  -- an extra LCRD shows as an ownership fault
     accept_tag: Tag;
     deliver_tag: Tag;
   end;
@@ -122,6 +130,7 @@ begin
   m.seq := seq;
   m.ctype := e.ctype;
   m.tag := e.tag;
+  m.oversize := e.oversize;
   push(data, m);
   if e.ctype = 1 then
     tx.payload_due := true;
@@ -215,16 +224,20 @@ begin
 end;
 
 -- TRANSMITTER
-ruleset t: CreditType; bad: boolean do
+-- Only the hub sends oversize headers, since the engine drops those that come
+-- from the tunnel. The verdict of an oversize DPP is never read.
+ruleset t: CreditType; oversize: boolean; bad: boolean do
   rule "new header"
     tx.retry = NO_RETRY & !tx.payload_due & tx.credits[t] > 0
     & tx.unacked < SLOTS & (!WINDOW_LIMIT | tx.unacked < WINDOW)
     & !full(data, CHANNEL) & (t = 1 | !bad)
+    & (!oversize | (t = 1 & !bad & ENGINE_RECEIVES))
   ==>
   var e: Entry;
   begin
     e.ctype := t;
     e.tag := tx.next_tag;
+    e.oversize := oversize;
     e.bad := bad;
     tx.buffer[(tx.oldest + tx.unacked) % MODULUS] := e;
     send_header((tx.oldest + tx.unacked) % MODULUS, e);
@@ -348,16 +361,34 @@ begin
   send_command(LGOOD, m.seq, 1);
   rx.expected := (rx.expected + 1) % MODULUS;
   rx.accept_tag := (rx.accept_tag + 1) % TAGS;
-  undefine p;
-  p.ctype := m.ctype;
-  p.tag := m.tag;
-  p.header_sent := false;
-  if m.ctype = 1 then
-    p.verdict := AWAITED;
-    rx.payload_due := true;
+  if m.oversize & DROP_OVERSIZE then
+    rx.discarding := true;
+    if OVERSIZE_LCRD then
+      rx.lcrd_due[1] := rx.lcrd_due[1] + 1;
+    end;
+    if rx.count = 0 then
+      rx.deliver_tag := (rx.deliver_tag + 1) % TAGS;
+    elsif rx.list[rx.count - 1].header_sent then
+      rx.deliver_tag := (rx.deliver_tag + 1) % TAGS;
+    else
+      alias last: rx.list[rx.count - 1].dropped_after do
+        last := (last + 1) % TAGS;
+      end;
+    end;
+  else
+    undefine p;
+    p.ctype := m.ctype;
+    p.tag := m.tag;
+    p.oversize := m.oversize;
+    p.dropped_after := 0;
+    p.header_sent := false;
+    if m.ctype = 1 then
+      p.verdict := AWAITED;
+      rx.payload_due := true;
+    end;
+    rx.list[rx.count] := p;
+    rx.count := rx.count + 1;
   end;
-  rx.list[rx.count] := p;
-  rx.count := rx.count + 1;
 end;
 
 ruleset corrupt: boolean do
@@ -375,11 +406,14 @@ ruleset corrupt: boolean do
         rx.discarding := m.ctype = 1;
       elsif corrupt then
         refuse(m);
-      elsif gap = 0 then
+      elsif gap = 0 & (ACK_OVERSIZE | !m.oversize) then
         accept(m);
       elsif DUPLICATE_GOOD & gap >= MODULUS - WINDOW then
         send_command(LGOOD, m.seq, 1);
         rx.discarding := m.ctype = 1;
+        if m.oversize & !COPY_KEEPS_CREDIT then
+          rx.lcrd_due[1] := rx.lcrd_due[1] + 1;
+        end;
       else
         refuse(m);
       end;
@@ -441,7 +475,10 @@ begin
   if rx.list[0].tag != rx.deliver_tag then
     error "header delivered out of order";
   end;
-  rx.deliver_tag := (rx.deliver_tag + 1) % TAGS;
+  if rx.list[0].oversize then
+    error "oversize header forwarded";
+  end;
+  rx.deliver_tag := (rx.deliver_tag + 1 + rx.list[0].dropped_after) % TAGS;
   rx.list[0].header_sent := true;
   if rx.list[0].ctype = 2 then
     rx.lcrd_due[2] := rx.lcrd_due[2] + 1;
@@ -524,6 +561,18 @@ end;
 invariant "every header slot has one owner"
   forall t: CreditType do held(t) = CREDITS end;
 
+-- SEQUENCE
+-- The headers that tx still holds are accepted up to accept_tag, so rx expects
+-- the HSEQ of the first one after them.
+function accepted_unacked(): 0..TAGS-1;
+begin
+  return (rx.accept_tag + tx.unacked + TAGS - tx.next_tag) % TAGS;
+end;
+
+invariant "HSEQ of rx and tx aligned"
+  accepted_unacked() <= tx.unacked
+  & rx.expected = (tx.oldest + accepted_unacked()) % MODULUS;
+
 -- PROGRESS
 -- From every state the link can return to rest with every header delivered
 -- and every credit back at tx. Before the reset is spent it can also get
@@ -554,3 +603,15 @@ cover "retry due while a DPP is still being sent"
 
 cover "LGOOD arrives while a DPP is still due"
   tx.payload_due & acks.count > 0 & acks.slot[0].kind = LGOOD;
+
+-- Both need an oversize header to be accepted. An unreached cover ends the run
+-- before the liveness check, so they are met at once when none is accepted.
+cover "oversize credit back before its DPP is sent"
+  ACK_OVERSIZE ->
+  (tx.retry = NO_RETRY & tx.payload_due & tx.credits[1] = CREDITS & tx.unacked > 0
+   & tx.buffer[(tx.oldest + tx.unacked + MODULUS - 1) % MODULUS].oversize);
+
+cover "resent copy of an oversize header"
+  ACK_OVERSIZE ->
+  (data.count > 0 & data.slot[0].kind = HEADER & data.slot[0].oversize & !rx.waiting
+   & (data.slot[0].seq + MODULUS - rx.expected) % MODULUS >= MODULUS - WINDOW);

@@ -388,3 +388,162 @@ def test_registers():
     packet = ref.ring_packet(2, 1, 0x5A, 0x0C4, 0x1234, status=1)
     assert ref.decode_ring_packet(packet) == {
         "op": 2, "node": 1, "status": 1, "tag": 0x5A, "address": 0x0C4, "data": 0x1234}
+
+
+# OVERSIZE DP HEADERS
+
+LENGTHS = [0, 1024, 1025, 2047, 65535]
+
+
+def dp_packet(hseq, length, fill=0):
+    header = ref.make_header(ref.TYPE_DP, length, fill)
+    beats = [ref.header_beat(header, hseq)]
+    if length:
+        beats += ref.dpp_beats(bytes((fill + i) & 0xFF for i in range(length)))
+    return header, beats
+
+
+def events_of(receiver, beats):
+    events = []
+    for beat in beats:
+        events += receiver.receive(beat)
+    return events
+
+
+@pytest.mark.parametrize("length", LENGTHS)
+def test_hub_oversize_header_is_acknowledged_and_dropped(length):
+    receiver = ref.LinkReceiver()
+    header, beats = dp_packet(0, length, 1)
+    events = events_of(receiver, beats)
+    if length > 1024:
+        assert events == [("reply", ref.LGOOD, 0), ("drop", header), ("credit", 1)]
+        assert receiver.header_errors == 1
+    else:
+        assert events[:2] == [("reply", ref.LGOOD, 0), ("forward", header)]
+        assert len(events) == 2 + (-(-length // 16) + 1 if length else 0)
+        assert receiver.header_errors == 0
+    assert receiver.expected_seq == 1 and not receiver.waiting_retry
+    assert receiver.link_errors == receiver.bad_payloads == 0
+
+    # The packet behind it is handled as usual
+    next_header, next_beats = dp_packet(1, 64, 2)
+    events = events_of(receiver, next_beats)
+    assert events[:2] == [("reply", ref.LGOOD, 1), ("forward", next_header)]
+    assert events[-1] == ("verdict", True)
+    assert receiver.link_errors == 0
+
+
+def test_hub_oversize_headers_back_to_back():
+    receiver = ref.LinkReceiver()
+    events = []
+    for hseq, length in enumerate(LENGTHS):
+        events += events_of(receiver, dp_packet(hseq, length, hseq)[1])
+    assert [event for event in events if event[0] == "reply"] == [
+        ("reply", ref.LGOOD, hseq) for hseq in range(len(LENGTHS))]
+    assert [event[1] for event in events if event[0] == "forward"] == [
+        ref.make_header(ref.TYPE_DP, length, hseq) for hseq, length in enumerate(LENGTHS) if length <= 1024]
+    assert events.count(("credit", 1)) == 3
+    assert events.count(("verdict", True)) == 1
+    assert receiver.header_errors == 3 and receiver.link_errors == 0
+
+
+def test_hub_oversize_payload_discarded_up_to_eop():
+    # The DPP is discarded by its eop, so a DPP shorter than its header says ends the drop.
+    receiver = ref.LinkReceiver()
+    header = ref.make_header(ref.TYPE_DP, 65535)
+    beats = [ref.header_beat(header, 0)] + ref.dpp_beats(bytes(40))
+    assert events_of(receiver, beats)[-1] == ("credit", 1)
+    assert events_of(receiver, dp_packet(1, 16, 5)[1])[-1] == ("verdict", True)
+    assert receiver.link_errors == 0
+
+
+def test_hub_resent_oversize_copy_returns_no_credit():
+    receiver = ref.LinkReceiver()
+    header, beats = dp_packet(0, 2047, 7)
+    assert events_of(receiver, beats)[-1] == ("credit", 1)
+    assert events_of(receiver, beats) == [("reply", ref.LGOOD, 0), ("copy", 0)]
+    assert receiver.header_errors == 1
+
+    # A retry after an LBAD resends the oversize header as a copy
+    bad = hub_packet(1, 32, 8)
+    bad[0].data ^= 1 << 100
+    assert replies(receiver, bad) == [("reply", ref.LBAD, 0)]
+    receiver.receive(ref.command_beat([ref.command_word(ref.LRTY, 0)]))
+    events = events_of(receiver, beats + hub_packet(1, 32, 8))
+    assert events[:2] == [("reply", ref.LGOOD, 0), ("copy", 0)]
+    assert events[2:4] == [("reply", ref.LGOOD, 1), ("forward", ref.make_header(ref.TYPE_DP, 32, 8))]
+    assert ("credit", 1) not in events
+    assert receiver.header_errors == 2 and receiver.link_errors == 0
+
+
+def test_length_field_only_in_dp_headers():
+    header = ref.make_header(ref.TYPE_TP, fill=0xFFFF << 32)
+    assert not ref.oversize(header)
+    receiver = ref.LinkReceiver()
+    assert events_of(receiver, [ref.header_beat(header, 0)]) == [("reply", ref.LGOOD, 0), ("forward", header)]
+    tunnel = ref.TunnelReceiver()
+    assert tunnel.receive(ref.header_tlp(header, 16)) == [("header", 0, header)]
+
+
+def tunnel_packet(length, hopid, fill=0):
+    header = ref.make_header(ref.TYPE_DP, length, fill)
+    payload = bytes((fill + i) & 0xFF for i in range(length))
+    return header, ref.packet_tlps(header, payload, hopid)
+
+
+@pytest.mark.parametrize("length", LENGTHS)
+def test_tunnel_oversize_header_is_dropped_with_its_data(length):
+    tunnel = ref.TunnelReceiver()
+    header, tlps = tunnel_packet(length, 17, 3)
+    events = []
+    for tlp in tlps:
+        events += tunnel.receive(tlp)
+    if length > 1024:
+        assert events[:2] == [("drop", 1), ("credit", 1, 1)]
+        skipped = events[2:]
+        assert skipped == [event for tlp in tlps[1:] for event in (("skip", 1), ("credit", 1, tlp.credits))]
+        assert tunnel.tunnel_drops == 1
+    else:
+        assert events == [("header", 1, header)] + [("data", 1, tlp) for tlp in tlps[1:]]
+        assert tunnel.tunnel_drops == 0
+    assert not tunnel.packet_open[1]
+
+    # The packet behind it is forwarded whole
+    next_header, next_tlps = tunnel_packet(300, 17, 4)
+    events = []
+    for tlp in next_tlps:
+        events += tunnel.receive(tlp)
+    assert events == [("header", 1, next_header)] + [("data", 1, tlp) for tlp in next_tlps[1:]]
+
+
+def test_tunnel_oversize_headers_back_to_back():
+    tunnel = ref.TunnelReceiver()
+    returned = 0
+    forwarded = []
+    for fill, length in enumerate(LENGTHS):
+        _, tlps = tunnel_packet(length, 20, fill)
+        for tlp in tlps:
+            for event in tunnel.receive(tlp):
+                if event[0] == "credit":
+                    returned += event[2]
+                elif event[0] == "header":
+                    forwarded.append(ref.header_length(event[2]))
+    assert forwarded == [0, 1024]
+    assert tunnel.tunnel_drops == 3
+    assert returned == sum(tlp.credits for length in (1025, 2047, 65535) for tlp in tunnel_packet(length, 20)[1])
+
+
+def test_tunnel_oversize_like_reserved_pdf():
+    tunnel = ref.TunnelReceiver()
+    header = ref.make_header(ref.TYPE_DP, 1025)
+    reserved = ref.header_tlp(header, 18)
+    reserved.beats[0] = (reserved.beats[0] & ~0xFFFFFFFF) | ref.tlp_header(5, 18, 12)
+    assert tunnel.receive(ref.header_tlp(header, 18)) == tunnel.receive(reserved) == [("drop", 2), ("credit", 2, 1)]
+    assert tunnel.tunnel_drops == 2
+
+    # No credit comes back for a bad HEC or an unknown HopID
+    damaged = ref.header_tlp(header, 18)
+    damaged.beats[0] ^= 1
+    assert tunnel.receive(damaged) == [("drop", 2)]
+    assert tunnel.receive(ref.header_tlp(header, 99)) == [("drop", None)]
+    assert tunnel.tunnel_drops == 4

@@ -120,6 +120,10 @@ def credit_type(header):
     return 1 if header_type(header) == TYPE_DP else 2
 
 
+def oversize(header):
+    return header_length(header) > MAX_PAYLOAD
+
+
 def link_control_word(hseq):
     body = hseq & 0xF
     return (crc5_word(body) << 11) | body
@@ -259,14 +263,18 @@ def reassemble(tlps):
 
 # ENGINE RECEIVE RULES
 
+DATA_NONE = 0
+DATA_FORWARD = 1
+DATA_DISCARD = 2
+
+
 class LinkReceiver:
     """Header check, acknowledge and discard rules of one engine."""
 
     def __init__(self):
         self.expected_seq = 0
         self.waiting_retry = False
-        self.discarding = False
-        self.data_beats_left = 0
+        self.data_mode = DATA_NONE
         self.payload = []
         self.header_errors = 0
         self.link_errors = 0
@@ -298,42 +306,43 @@ class LinkReceiver:
         header = data & ((1 << 96) - 1)
         hseq = (data >> 112) & 0xF
         lcw = (data >> 112) & 0x7FF
+        crc16_good = crc16_header(header) == (data >> 96) & 0xFFFF
+        crc_good = crc16_good and crc5_word(lcw) == (data >> 123) & 0x1F
+        has_payload = header_length(header) > 0
+
+        # Dropped headers
+        # A header with a bad CRC-16 may be a DP header of any length, so the beats up to the
+        # next eop are discarded as its DPP.
+        self.data_mode = DATA_DISCARD if has_payload or not crc16_good else DATA_NONE
         if self.waiting_retry:
-            self._skip_payload(header)
             return [("discard", hseq)]
-        crc_good = crc16_header(header) == (data >> 96) & 0xFFFF
-        crc_good &= crc5_word(lcw) == (data >> 123) & 0x1F
         behind = (self.expected_seq - hseq) % 16
         if crc_good and 1 <= behind <= 8:
-            self._skip_payload(header)
             return [("reply", LGOOD, hseq), ("copy", hseq)]
         if not crc_good or hseq != self.expected_seq:
             self.header_errors = min(255, self.header_errors + 1)
             self.waiting_retry = True
-            self._skip_payload(header)
             return [("reply", LBAD, 0)]
+
+        # Accepted headers
         self.expected_seq = (self.expected_seq + 1) % 16
-        length = header_length(header)
-        self.discarding = False
-        self.data_beats_left = math.ceil(length / BEAT_BYTES) + 1 if length else 0
+        if oversize(header):
+            self.header_errors = min(255, self.header_errors + 1)
+            return [("reply", LGOOD, hseq), ("drop", header), ("credit", 1)]
+        self.data_mode = DATA_FORWARD if has_payload else DATA_NONE
         self.payload = []
         return [("reply", LGOOD, hseq), ("forward", header)]
 
-    def _skip_payload(self, header):
-        length = header_length(header)
-        self.discarding = length > 0
-        self.data_beats_left = math.ceil(length / BEAT_BYTES) + 1 if length else 0
-
     def _data(self, beat):
-        if self.data_beats_left == 0:
+        mode = self.data_mode
+        if beat.eop:
+            self.data_mode = DATA_NONE
+        if mode == DATA_NONE:
             self.link_errors = min(255, self.link_errors + 1)
             return [("stray",)]
-        self.data_beats_left -= 1
-        if self.discarding:
-            if self.data_beats_left == 0:
-                self.discarding = False
+        if mode == DATA_DISCARD:
             return []
-        if self.data_beats_left > 0:
+        if not beat.eop:
             self.payload.append(beat.data)
             return [("payload", beat.data)]
         good = crc32_beats(self.payload) == beat.data & 0xFFFFFFFF
@@ -463,6 +472,43 @@ class TransmitUnits:
         count = self.freed - self.returned
         self.returned = self.freed
         return count
+
+
+# TUNNEL-IN HANDLING
+
+class TunnelReceiver:
+    """HopID routing, TLP drops and packet tracking of the tunnel input, one open packet per path."""
+
+    def __init__(self, hopids=None):
+        self.hopids = hopids if hopids is not None else [16 + engine for engine in range(ENGINES)]
+        self.packet_open = [False] * len(self.hopids)
+        self.tunnel_drops = 0
+
+    def receive(self, tlp):
+        word = tlp.beats[0]
+        fields = decode_tlp_header(word & 0xFFFFFFFF)
+        pdf = fields["pdf"]
+        credits = 1 if pdf == PDF_HEADER else data_tlp_credits(fields["length"])
+        engine = self.hopids.index(fields["hopid"]) if fields["hopid"] in self.hopids else None
+        header = (word >> 32) & ((1 << 96) - 1)
+        usable = PDF_HEADER <= pdf <= PDF_LAST_BAD and not (pdf == PDF_HEADER and oversize(header))
+
+        # Counted drops
+        if not fields["hec_good"] or engine is None or not usable:
+            self.tunnel_drops = min(0xFFFF, self.tunnel_drops + 1)
+            if fields["hec_good"] and engine is not None:
+                return [("drop", engine), ("credit", engine, credits)]
+            return [("drop", engine)]
+
+        # Header and data TLPs
+        if pdf == PDF_HEADER:
+            self.packet_open[engine] = header_length(header) > 0
+            return [("header", engine, header)]
+        if not self.packet_open[engine]:
+            return [("skip", engine), ("credit", engine, credits)]
+        if pdf != PDF_DATA:
+            self.packet_open[engine] = False
+        return [("data", engine, tlp)]
 
 
 def initial_header_credits():
