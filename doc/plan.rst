@@ -84,6 +84,67 @@ signoff`` on a clean checkout gave SIGNOFF PASS with every own script
 passing, and the release run on the same layout gave SIGNOFF PASS. The
 README quotes its figures beside those of 1.0 and 1.1.
 
+Release 1.3
+-----------
+
+Release 1.3 corrects the handling of a DP header's data length, as a
+functional ECO on the signed-off 1.2 layout. The link and the transmit path
+read the length from bits [47:32], and the receive path only from bits
+[42:32], so a length above 1,024 from the hub made the link and the receive
+path disagree on where the packet ends. From the tunnel, such a length puts
+the packet beyond the 64 units of the transmit window, and the engine's
+tunnel-to-hub direction stops for good. The interface specification now
+gives one 16-bit field and drops such a header on both sides (Header packet,
+Receiving from the hub and Tunnel-in handling there).
+
+The RTL change is the smallest that the rule allows:
+
+* The link acknowledges an oversize header with LGOOD, since the USB 3.2
+  link layer judges a header by its CRCs, but does not forward it. Its DPP is
+  discarded up to ``eop``, its type-1 credit is owed at once, and it counts
+  as a header error. Four registers of each link take new next states:
+  ``header_valid``, ``header_error``, ``data_mode`` and ``credits_1_owed``.
+  The credit count selects between its two sums by the late grant, so that
+  the grant passes no adder.
+* The tunnel interface treats an oversize header TLP as one with a reserved
+  PDF, which drops it, counts it and returns its credit. The data TLPs behind
+  it find no open packet and are discarded with their credits returned. Only
+  ``check_pdf_known`` changes.
+* The receive path keeps its 11 bits, because no header above 1,024 reaches
+  it, and the transmit path is unchanged. No register is added.
+
+The RTL and the testbench of 1.2 stay as they are, so that ``make`` rebuilds
+the 1.2 layout, and the change stands as patches in eco/ that make applies
+to a copy. The ECO runs as stages after the 1.2 flow:
+
+#. The 1.2 RTL is synthesized again for its operator choices, and its
+   netlist must equal the one of the layout. The patched RTL is then
+   synthesized with those choices.
+#. The registers listed in eco/registers.txt take their new cones. Each net
+   of a new cone is looked for in the routed layout, by a simulation from the
+   registers and ports (with patterns that a SAT solver finds for each
+   listed register) and a SAT proof. A new next state that equals an old one
+   gated by a small new term keeps the old cone and adds the term. Cones of
+   24 inputs or fewer are built again from their registers, since an old
+   twin may lie late on a slow path. The gates that nothing reads any more
+   are removed.
+#. The new cells are placed at the cells that they drive and legalized with
+   every other cell locked. A new cell reads an old signal from the nearest
+   repeater of its tree. Only the touched nets are routed again.
+#. Repair runs on the patched layout with the old cells locked. It may size
+   old cells, and only a resized cell may move. It adds no cell moves, no
+   clock tree changes and no logic rebuilds.
+#. Fill, the final report and the GDS follow as in the 1.2 flow.
+
+The sign-off configuration holds a [frozen] table against the routed 1.2
+layout (ports, pins, pin order, outline, placement and clock tree), and
+lists each removed or moved cell under ``except``. Its equivalence check
+proves the patched netlist against the synthesis of the patched RTL, and the
+rtl check against the patched RTL. The targets are those of the
+specification in the same outline. The bench takes twelve runs at most, and
+1.2 has twelve, so the new runs form a further bench of the same testbench,
+which coverage and mutants count.
+
 RTL freeze
 ----------
 
