@@ -28,3 +28,6 @@ GLOBAL_ROUTE_CHECK = python3 tools/check_global_route.py
 
 # HAND-OFF VIEWS
 VIEWS_WRITER = $(PIN) $(PNR_EXE) -threads $(THREADS) -no_init -exit
+
+# SYNTHESIS FOR THE FUNCTIONAL ECO
+ECO_SYNTH = $(PIN) $(SYNTH_TOOL) tools/synth_eco.tcl
