@@ -83,6 +83,83 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(FINAL_SCRIPTS)
 	$(FLOW) do-finish
 	$(FLOW) do-gds
 
+# FUNCTIONAL ECO
+# Release 1.3 is the 1.2 layout patched in place. The changed RTL and
+# testbench stand as patches in eco/, applied to a copy. The changed RTL is
+# synthesized with the operator choices of the 1.2 synthesis, the listed
+# registers take their new cones, built from the layout's own nets where
+# these compute the same, and only new cells move or are routed again.
+ECO = build/eco
+ECO_SOURCES = $(ECO)/src
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ECO_BASE_SYNTH_DIR = $(ECO)/base_synth
+ECO_SYNTH_DIR = $(ECO)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
+ECO_EDITS = $(ECO)/edits.tcl
+ECO_RESULTS = $(abspath $(BUILD))/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+ECO_REPORTS = $(abspath $(BUILD))/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+ECO_LOGS = $(abspath $(BUILD))/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+ECO_FLOW = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) FLOW_VARIANT=eco \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(FLOW_TOOLS) \
+	-o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
+ECO_SYNTH_ENV = SYNTH_SDC=$(SDC_FILE) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SIGNOFF_DIR=/opt/signoff PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+.PHONY: eco-sources eco-synth eco-final
+eco-sources: $(ECO_SOURCES)/patched
+eco-synth: $(ECO_NETLIST)
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_SOURCES)/patched: eco/rtl.patch eco/tb.patch $(RTL_FILES) $(BENCH_FILES)
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	patch -d $(ECO_SOURCES) -p1 -s --no-backup-if-mismatch < eco/rtl.patch
+	patch -d $(ECO_SOURCES) -p1 -s --no-backup-if-mismatch < eco/tb.patch
+	touch $@
+
+# The 1.2 RTL is synthesized again for its operator choices, and its netlist
+# must be the layout's own.
+$(ECO_BASE_SYNTH_DIR)/choices.txt: $(NETLIST) tools/synth_eco.tcl
+	mkdir -p $(ECO_BASE_SYNTH_DIR)
+	SYNTH_DIR=$(ECO_BASE_SYNTH_DIR) SYNTH_RTL="$(RTL_FILES)" $(ECO_SYNTH_ENV) \
+	$(ECO_SYNTH) > $(ECO_BASE_SYNTH_DIR)/synth.log 2>&1
+	cmp $(ECO_BASE_SYNTH_DIR)/$(DESIGN_NAME).v $(NETLIST)
+
+$(ECO_NETLIST): $(ECO_SOURCES)/patched $(ECO_BASE_SYNTH_DIR)/choices.txt tools/synth_eco.tcl
+	mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL_FILES)" SYNTH_LIKE=$(ECO_BASE_SYNTH_DIR)/choices.txt \
+	$(ECO_SYNTH_ENV) $(ECO_SYNTH) > $(ECO_SYNTH_DIR)/synth.log 2>&1
+
+$(ECO_EDITS): $(ECO_NETLIST) $(RESULTS)/6_final.gds eco/registers.txt scripts/eco_patch.py
+	python3 scripts/eco_patch.py --old $(RESULTS)/6_final.v --new $(ECO_NETLIST) \
+		--lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef" $(addprefix --lef ,$(ADDITIONAL_LEFS)) \
+		--liberty "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*" \
+		--registers eco/registers.txt --tcl $@ --report $(ECO)/edits.txt
+
+$(ECO_RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_route.odb $(ECO_EDITS) flow/functional_eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_start.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	ECO_EDITS=$(abspath $(ECO_EDITS)) $(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/functional_eco.tcl) \
+		RUN_LOG_NAME_STEM=5_3_functional_eco
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_3_fillcell.odb flow/functional_eco_repair.tcl \
+		flow/clock_report.tcl flow/port_clocks.tcl
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/functional_eco_repair.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cp $(ECO_RESULTS)/5_4_eco.odb $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
+	$(ECO_FLOW) do-finish
+	$(ECO_FLOW) do-gds
+
+# RELEASE LAYOUT
+# Pictures, views and checks judge the patched layout.
+FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_REPORTS = $(ECO_REPORTS)
+
 # CHECKS AND PICTURES
 check-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
@@ -107,24 +184,29 @@ runs/placed.png: $(RESULTS)/3_place.odb flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE=$@ \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
 
-runs/routed.png: $(RESULTS)/6_final.gds flow/routed_picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/6_final.def PICTURE=$@ \
+runs/routed.png: $(FINAL_RESULTS)/6_final.gds flow/routed_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_RESULTS)/6_final.def PICTURE=$@ \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/routed_picture.tcl
 
 # HOLD CELLS
 # Hold cells of the routed layout by path class, stage and unit, with the
-# clock figures that explain them.
-HOLD_CELLS = $(REPORTS)/hold_cells.txt
+# clock figures that explain them. The stages up to global routing are those
+# of the 1.2 layout, linked beside the patched one with their logs, and the
+# repair after the patch counts as the last stage.
+HOLD_CELLS = $(FINAL_REPORTS)/hold_cells.txt
 HOLD_STAGES = 3_place 4_cts 5_1_grt 5_4_eco
-HOLD_ENV = HOLD_RESULTS=$(RESULTS) HOLD_STAGES="$(HOLD_STAGES)" HOLD_FINAL=6_final HOLD_LOGS=$(LOGS) \
-	HOLD_SPEF=$(RESULTS)/6_final.spef HOLD_SDC=$(RESULTS)/6_final.sdc \
+HOLD_BASE_STAGES = 3_place 4_cts 5_1_grt
+HOLD_ENV = HOLD_RESULTS=$(FINAL_RESULTS) HOLD_STAGES="$(HOLD_STAGES)" HOLD_FINAL=6_final HOLD_LOGS=$(ECO_LOGS) \
+	HOLD_SPEF=$(FINAL_RESULTS)/6_final.spef HOLD_SDC=$(FINAL_RESULTS)/6_final.sdc \
 	HOLD_SLOW_LIBS="$(call corner_libs,SS)" HOLD_FAST_LIBS="$(call corner_libs,FF)"
 
 .PHONY: hold-cells
 hold-cells: $(HOLD_CELLS)
 
-$(HOLD_CELLS): $(RESULTS)/6_final.gds tools/hold_cells.tcl
-	$(HOLD_ENV) HOLD_REPORT=$@ $(HOLD_COUNT) > $(REPORTS)/hold_cells.log
+$(HOLD_CELLS): $(FINAL_RESULTS)/6_final.gds tools/hold_cells.tcl
+	for stage in $(HOLD_BASE_STAGES); do ln -sf $(RESULTS)/$$stage.odb $(FINAL_RESULTS)/; done
+	for prefix in 3_ 4_ 5_1_; do ln -sf $(LOGS)/$$prefix*.log $(ECO_LOGS)/; done
+	$(HOLD_ENV) HOLD_REPORT=$@ $(HOLD_COUNT) > $(FINAL_REPORTS)/hold_cells.log
 
 # WORST PATHS
 # The five worst setup paths at SS and hold paths at FF over the modes, from
@@ -134,7 +216,7 @@ WORST_PATHS = $(SIGNOFF_OUT)/worst_paths.txt
 
 .PHONY: worst-paths
 worst-paths:
-	WORST_SIGNOFF=$(SIGNOFF_OUT) WORST_ODB=$(RESULTS)/6_final.odb WORST_MODES="$(MODES)" WORST_SDC_DIR=constraints \
+	WORST_SIGNOFF=$(SIGNOFF_OUT) WORST_ODB=$(FINAL_RESULTS)/6_final.odb WORST_MODES="$(MODES)" WORST_SDC_DIR=constraints \
 	WORST_SLOW_LIBS="$(call corner_libs,SS)" WORST_FAST_LIBS="$(call corner_libs,FF)" WORST_REPORT=$(WORST_PATHS) \
 	$(LAYOUT_SCRIPT) scripts/worst_paths.tcl > $(SIGNOFF_OUT)/worst_paths.log
 
@@ -143,24 +225,24 @@ worst-paths:
 # and the constraints of each mode, all from the routed layout.
 VIEWS = build/views
 VIEWS_WORK = $(BUILD)/views
-FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 MODES = func bist shift
 corner_libs = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*)))) $(ADDITIONAL_LIBS)
 VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_NAME),.gds .lef .v .spef _slow.lib _fast.lib $(MODES:%=_%.sdc))
 VIEWS_ENV = VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEWS_ODB=$(FINAL_ODB) \
-	VIEWS_SPEF=$(RESULTS)/6_final.spef VIEWS_SDC_DIR=constraints
+	VIEWS_SPEF=$(FINAL_RESULTS)/6_final.spef VIEWS_SDC_DIR=constraints
 
 .PHONY: views
 views: $(VIEW_FILES)
-	$(OWN_CHECK) views -- python3 scripts/check_views.py --def $(RESULTS)/6_final.def --lef $(VIEWS)/$(DESIGN_NAME).lef \
+	$(OWN_CHECK) views -- python3 scripts/check_views.py --def $(FINAL_RESULTS)/6_final.def --lef $(VIEWS)/$(DESIGN_NAME).lef \
 		--liberty $(VIEWS)/$(DESIGN_NAME)_slow.lib --liberty $(VIEWS)/$(DESIGN_NAME)_fast.lib $(VIEW_FILES)
 
-$(VIEW_FILES) &: $(RESULTS)/6_final.gds flow/views.tcl flow/views_mode.tcl $(wildcard constraints/*.sdc)
+$(VIEW_FILES) &: $(FINAL_RESULTS)/6_final.gds flow/views.tcl flow/views_mode.tcl $(wildcard constraints/*.sdc)
 	rm -rf $(VIEWS) $(VIEWS_WORK)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
-	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN_NAME).spef
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN_NAME).spef
 	$(VIEWS_ENV) VIEWS_CORNER=slow VIEWS_LIBS="$(call corner_libs,SS)" \
 		$(VIEWS_WRITER) flow/views.tcl > $(VIEWS_WORK)/slow.log
 	$(VIEWS_ENV) VIEWS_CORNER=fast VIEWS_LIBS="$(call corner_libs,FF)" \
@@ -177,7 +259,7 @@ clean-flow:
 include tools/checks.mk
 
 CHECKS = build/checks
-NETLIST_ODB = $(RESULTS)/6_final.odb
+NETLIST_ODB = $(FINAL_RESULTS)/6_final.odb
 FINAL_NETLIST = $(CHECKS)/netlist/final.v
 EQUIV_NETLIST = $(CHECKS)/netlist/final_no_scan_out.v
 CHAIN_REPORT = $(abspath $(BUILD))/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/scan_chains.txt
@@ -201,16 +283,16 @@ $(CELL_MODELS) $(GATE_MODELS) &: scripts/cell_models.py
 	mkdir -p $(CHECKS)/models
 	$(CHECK_PIN) python3 scripts/cell_models.py --cells $(CELL_MODELS) --gates $(GATE_MODELS) $(CELL_LIBS)
 
-$(CHECKS)/equiv/passed: $(EQUIV_NETLIST) $(RTL_FILES) tools/equiv.sh
+$(CHECKS)/equiv/passed: $(EQUIV_NETLIST) $(ECO_NETLIST) tools/equiv.sh
 	rm -f $@
-	EQUIV_DIR=$(CHECKS)/equiv NETLIST=$(EQUIV_NETLIST) HINTS=$(SYNTH_DIR)/hints RTL="$(RTL_FILES)" \
+	EQUIV_DIR=$(CHECKS)/equiv NETLIST=$(EQUIV_NETLIST) HINTS=$(ECO_SYNTH_DIR)/hints RTL="$(ECO_RTL_FILES)" \
 	LIBERTY="$(CELL_LIBS) $(ADDITIONAL_LIBS)" $(EQUIV_CHECK)
 	touch $@
 
-$(CHECKS)/fourstate/passed: $(RTL_FILES) $(MACRO_MODELS) $(NETLIST) $(CELL_MODELS) $(GATE_MODELS) \
+$(CHECKS)/fourstate/passed: $(ECO_NETLIST) $(MACRO_MODELS) $(CELL_MODELS) $(GATE_MODELS) \
 		$(wildcard tests/fourstate/*.sv) scripts/gated_flops.py tools/fourstate.sh
 	rm -f $@
-	FOURSTATE_DIR=$(CHECKS)/fourstate NETLIST=$(NETLIST) RTL="$(RTL_FILES)" MACROS="$(MACRO_MODELS)" \
+	FOURSTATE_DIR=$(CHECKS)/fourstate NETLIST=$(ECO_NETLIST) RTL="$(ECO_RTL_FILES)" MACROS="$(MACRO_MODELS)" \
 	CELLS=$(CELL_MODELS) GATES=$(GATE_MODELS) $(FOURSTATE_SIM)
 	touch $@
 
@@ -234,6 +316,7 @@ PLACED_ODB = $(RESULTS)/3_place.odb
 ci:
 	python3 -m pytest -q model tests/scripts
 	$(MAKE) -C formal proofs
+	$(MAKE) eco-sources
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) place
 	$(OWN_CHECK) place_gate -- $(MAKE) place-gate
@@ -241,14 +324,20 @@ ci:
 	$(OWN_CHECK) floorplan -- python3 scripts/check_floorplan.py $(PLACED_DEF)
 	$(OWN_CHECK) utilization -- $(MAKE) utilization
 	$(MAKE) final
+	$(OWN_CHECK) route_gate_1_2 -- $(BASE_ROUTE_GATE)
+	$(MAKE) eco-final
 	$(OWN_CHECK) route_gate -- $(ROUTE_GATE)
-	$(OWN_CHECK) slvt -- python3 scripts/vt_share.py $(RESULTS)/6_final.def
+	$(OWN_CHECK) slvt -- python3 scripts/vt_share.py $(FINAL_RESULTS)/6_final.def
 	$(OWN_CHECK) equivalence -- $(MAKE) equiv
 	$(OWN_CHECK) fourstate -- $(MAKE) fourstate
 	$(OWN_CHECK) scanshift -- $(MAKE) scanshift
 	@echo "CI PASS"
 
-ROUTE_GATE = python3 scripts/route_gate.py --clocks $(REPORTS)/6_final_clocks.txt --drc $(REPORTS)/5_route_drc.rpt
+BASE_ROUTE_GATE = python3 scripts/route_gate.py --clocks $(REPORTS)/6_final_clocks.txt --drc $(REPORTS)/5_route_drc.rpt
+# The repair after the patch routes only where it repaired something.
+ROUTE_GATE = python3 scripts/route_gate.py --clocks $(FINAL_REPORTS)/6_final_clocks.txt \
+	--drc $(FINAL_REPORTS)/5_3_functional_eco_drc.rpt \
+	$$(test -f $(FINAL_REPORTS)/5_4_eco_drc.rpt && echo --drc $(FINAL_REPORTS)/5_4_eco_drc.rpt)
 
 place-gate: $(PLACED_ODB)
 	PLACED_ODB=$(PLACED_ODB) PLACED_TIMING=$(REPORTS)/3_place_timing.txt $(LAYOUT_GATE) flow/place_gate.tcl
@@ -262,7 +351,7 @@ SIGNOFF_JOBS = 6
 SPEC_MACRO_MW = fakeram_256x64=4.0 fakeram7_128x64=2.5
 # Workload power by cell group and engine, held to the release's target
 POWER_LIMIT_MW = 100
-POWER_GROUPS = python3 scripts/power_groups.py --def $(RESULTS)/6_final.def --limit-mw $(POWER_LIMIT_MW) \
+POWER_GROUPS = python3 scripts/power_groups.py --def $(FINAL_RESULTS)/6_final.def --limit-mw $(POWER_LIMIT_MW) \
 	$(addprefix --liberty ,$(CELL_LIBS)) $(addprefix --macro-liberty ,$(ADDITIONAL_LIBS))
 
 .PHONY: signoff
@@ -270,7 +359,7 @@ signoff: views
 	failed=0; \
 	$(SIGNOFF_RUN) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || failed=1; \
 	$(OWN_CHECK) route_gate -- $(ROUTE_GATE) || failed=1; \
-	$(OWN_CHECK) slvt -- python3 scripts/vt_share.py $(RESULTS)/6_final.def || failed=1; \
+	$(OWN_CHECK) slvt -- python3 scripts/vt_share.py $(FINAL_RESULTS)/6_final.def || failed=1; \
 	$(OWN_CHECK) floorplan -- python3 scripts/check_floorplan.py $(PLACED_DEF) || failed=1; \
 	$(OWN_CHECK) macro_power -- python3 scripts/macro_power.py --config signoff/tranas_u3a.toml \
 		--instances $(SIGNOFF_OUT)/power/instances.tsv $(SPEC_MACRO_MW) || failed=1; \

@@ -15,6 +15,21 @@ layout figures below come from the flow reports of the layout that ``make
 signoff`` built and signed off (run closure_signoff), and each names the
 report it was read from.
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 layout with a functional ECO, in the same outline,
+with the same pins and with every unchanged cell where it was. It drops a DP
+header whose length is above 1,024 bytes on either side, as the Tranas-U3A
+interface states under Header packet. For integration this means:
+
+* A hub or far router that sends such a header sees it acknowledged (LGOOD
+  from the hub side) and its credit returned, and nothing reaches the other
+  side. The hub side counts it in the engine's ERRORS header errors, the
+  tunnel side in TUNNEL_DROPS.
+* The ports, their budgets and the register map are those of 1.2, and the
+  views are written from the patched layout.
+
 Hand-off views
 --------------
 

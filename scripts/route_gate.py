@@ -25,7 +25,8 @@ def count_violations(path):
 def main():
     parser = argparse.ArgumentParser(description="Stop on router violations or negative slack in the flow's final reports.")
     parser.add_argument("--clocks", required=True, help="final clock and slack report of the flow")
-    parser.add_argument("--drc", required=True, help="the router's violation report")
+    parser.add_argument("--drc", required=True, action="append",
+                        help="a violation report of the router, once for each detailed route")
     arguments = parser.parse_args()
 
     failed = False
@@ -40,10 +41,11 @@ def main():
         failed |= verdict == "FAIL"
         print("%s  slack %-5s setup %+.1f ps, hold %+.1f ps" % (verdict, corner, setup, hold))
 
-    violations = count_violations(arguments.drc)
-    verdict = "PASS" if violations == 0 else "FAIL"
-    failed |= verdict == "FAIL"
-    print("%s  router  %d violations" % (verdict, violations))
+    for path in arguments.drc:
+        violations = count_violations(path)
+        verdict = "PASS" if violations == 0 else "FAIL"
+        failed |= verdict == "FAIL"
+        print("%s  router  %d violations in %s" % (verdict, violations, path))
     return 1 if failed else 0
 
 

@@ -1,11 +1,103 @@
 include = "signoff/tranas_u3a.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 patience = 3
 
+# The release is the 1.2 layout patched by the functional ECO. The patched
+# RTL and testbench are built into build/eco/src by make.
 [files]
-synth = "build/flow/synth/tranas_u3a.v"
-def = "build/flow/results/asap7/tranas_u3a/base/6_final.def"
-gds = "build/flow/results/asap7/tranas_u3a/base/6_final.gds"
+synth = "build/eco/synth/tranas_u3a.v"
+def = "build/flow/results/asap7/tranas_u3a/eco/6_final.def"
+gds = "build/flow/results/asap7/tranas_u3a/eco/6_final.gds"
+
+[frozen]
+start = "build/flow/results/asap7/tranas_u3a/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The list is printed by scripts/frozen_except.py from the reports of the
+# two ECO stages.
+except = [
+  "_098888_",
+  "_098889_",
+  "_100426_",
+  "_107616_",
+  "_129382_",
+  "_129383_",
+  "_129384_",
+  "_129385_",
+  "_129386_",
+  "_129409_",
+  "_129410_",
+  "_129411_",
+  "_129412_",
+  "_129413_",
+  "_129414_",
+  "_129429_",
+  "_129430_",
+  "_129431_",
+  "_129432_",
+  "_129433_",
+  "_129434_",
+  "_129435_",
+  "_129436_",
+  "_129495_",
+  "_129497_",
+  "_129498_",
+  "_129499_",
+  "_129500_",
+  "_129501_",
+  "_129502_",
+  "_129503_",
+  "_129504_",
+  "_129505_",
+  "_138728_",
+  "_138729_",
+  "_138730_",
+  "_138731_",
+  "_138732_",
+  "_138733_",
+  "_138734_",
+  "_138735_",
+  "_138736_",
+  "_138737_",
+  "_138738_",
+  "_138739_",
+  "_144930_",
+  "_144966_",
+  "_144976_",
+  "g_engine\\[0\\].u_link.data_mode\\[1\\]$_DFFE_PP_",
+  "g_engine\\[1\\].u_link.header_valid$_DFF_P_",
+  "g_engine\\[2\\].u_link.data_mode\\[1\\]$_DFFE_PP_",
+  "load_slew17214",
+  "rebuffer21560",
+  "rebuffer24568",
+  "rebuffer24569",
+  "rebuffer24570",
+  "rebuffer27844",
+  "rebuffer27861",
+  "rebuffer28665",
+  "rebuffer941",
+  "remap22282",
+  "remap23530",
+  "remap23531",
+  "remap23532",
+  "u_hub_if.in_data\\[32\\]$_DFF_P_",
+  "u_hub_if.in_data\\[35\\]$_DFF_P_",
+  "u_hub_if.in_data\\[41\\]$_DFF_P_",
+  "u_hub_if.in_data\\[42\\]$_DFF_P_",
+  "u_hub_if.in_data\\[43\\]$_DFF_P_",
+  "u_hub_if.in_data\\[46\\]$_DFF_P_",
+]
+reason = "the ECO removes the gates of the changed registers' old cones that nothing else reads, and the repair after it moves the cells that it resizes and a port buffer beside one of them"
+
+# FURTHER BENCH RUNS
+# The bench check takes twelve runs at most, and release 1.2 has twelve, so
+# the runs of the length rule and of the header backlog form a further
+# bench of the same testbench.
+[[extra_bench]]
+top = "tranas_u3a_tb"
+files = ["build/eco/src/tb/u3a_tb_pkg.sv", "build/eco/src/tb/u3a_hub_model.sv", "build/eco/src/tb/u3a_tunnel_model.sv",
+         "build/eco/src/tb/u3a_ring_model.sv", "build/eco/src/tb/tranas_u3a_tb.sv"]
+defines = ["FURTHER_RUNS"]
+plusargs = ["+test=oversize", "+test=header_backlog"]
 
 [[mode]]
 name = "func"
