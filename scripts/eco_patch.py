@@ -558,10 +558,14 @@ def main():
         partners = [old_d[n] for n in sorted(old_d) if n.rsplit(".", 1)[0] == unit]
         target = new_values[net]
         terms = small_terms(net)
+        # The register's own old next state comes first, and the gating
+        # partner that is true least often, which makes the tightest term.
+        own = old_d[name]
+        firsts = [own] + [p for p in partners if p != own]
+        seconds = sorted(partners, key=lambda p: (bin(old_values[p]).count("1"), p))
         for form in ("and", "or_and", "and_nand"):
-            firsts = partners if form != "and" else [None]
-            for first in firsts:
-                for second in partners:
+            for first in (firsts if form != "and" else [None]):
+                for second in seconds:
                     for term in terms:
                         for invert_second in (False, True):
                             for invert_term in (False, True):
