@@ -810,6 +810,139 @@ of its own, and hold at FF with the new margin.
      - scan shift simulation.
      - passes
 
+Release 1.3 review
+------------------
+
+The interface specification's length rule and the plan's section on release
+1.3 were reviewed in the same way, with only the requirements, the
+specification and the plan, by working the cases that the job names: an
+oversize header during a retry, an oversize header TLP at the edge of its
+path's credits, oversize headers back to back and beyond the credits held,
+an oversize header beside an engine at full rate, lengths 0, 1,024, 1,025,
+2,047 and 65,535, and a reset during the drop. These cases held: the retry
+cases, the credit edge (a 1,025-byte packet costs 18 credits, and the drops
+return them without waiting for ``hub_out``), more oversize headers than
+credits, the bus loads beside a full-rate engine, a core reset or engine
+disable during a discard, the counters under a ring write and at saturation,
+and the latency, since the compare sits in the existing check cycle. The
+faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 27 22 11
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - An oversize header TLP on one path followed at once by the header
+       TLP of another. The specification gave no extent for a dropped TLP,
+       and read as a two-beat TLP of length 12 the second header is lost.
+     - medium
+     - The specification says that a header TLP is one beat and that a
+       dropped TLP ends at its ``eop``, and that a TLP starts at its
+       ``sop``. The RTL routes by ``sop``, so it is unchanged.
+     - oversize (oversize header TLPs while the other engines' TLPs run
+       back to back on ``tunnel_in``).
+     - passes
+   * - E2
+     - A resent copy of an accepted oversize header, and one discarded while
+       the engine waits for LRTY. The register row read "oversize headers
+       from the hub" and so counted both.
+     - low
+     - The row counts each header answered with LBAD and each oversize
+       header accepted under rule 4.
+     - oversize (hub retry cases, ERRORS read after each).
+     - passes
+   * - E3
+     - An engine disabled after it has counted an oversize header, and an
+       oversize header TLP to a disabled engine. Neither outcome was stated.
+     - low
+     - The specification says that ERRORS keeps its value while the engine
+       is disabled and that such a TLP counts in TUNNEL_DROPS.
+     - oversize (disable and enable after mismatched data TLPs, ERRORS read
+       after).
+     - passes
+   * - E4
+     - The LCRD of an oversize header was due "at once" in one place and "in
+       the cycles that follow" in another, with no cycle to test.
+     - low
+     - The credit is owed from the second cycle after the header and leaves
+       as the engine's next LCRD by the hub-out order.
+     - oversize (each LCRD within 32 cycles of its LGOOD, 8 seen).
+     - passes
+   * - E5
+     - A DPP behind a DP header of length 0. Link errors could count per
+       beat or per DPP.
+     - low
+     - Each stray beat counts, as the RTL has done since 1.0.
+     - errors.
+     - passes
+   * - E6
+     - The plan gave the cause of the old fault for every length above
+       1,024, but 1,025 to 2,047 read the same in 11 bits, and from the
+       tunnel up to 4,032 bytes fit the window.
+     - low
+     - The plan states both ranges and what each did in 1.2.
+     - oversize on the 1.2 RTL fails at its first case, a 1,025-byte header
+       forwarded as a TLP.
+     - fixed
+   * - E7
+     - A resent copy of an oversize header that returned a second LCRD would
+       give the hub five type-1 credits, and no model had a header that is
+       accepted but not delivered.
+     - medium
+     - The link message model has oversize headers, exempt from delivery,
+       with a credit due at acceptance, and four variants that must fail:
+       LBAD instead of LGOOD, forwarding, keeping the credit and a copy that
+       returns one.
+     - link_messages and its variants (``make model``).
+     - passes
+   * - E8
+     - Repair that upsizes an old cell must move it, so a committed
+       ``except`` list either misses it or is written by the run itself.
+     - medium
+     - Repair limited to swaps of the same footprint left setup at -40.5 ps,
+       so it sizes old cells. The ECO's stages are repeatable at a fixed
+       thread count (two runs gave the same database byte for byte), the
+       list is printed from their reports by ``scripts/frozen_except.py``
+       and committed, and the frozen check of a clean rebuild fails if any
+       other cell moves. Fill is not a frozen cell.
+     - frozen check of the release's ``make signoff``.
+     - passes
+   * - E9
+     - The equivalence check compares the patched netlist with a synthesis
+       that follows 1.2's operator choices, so a fault of that synthesis
+       would pass it.
+     - medium
+     - None needed in the flow: the rtl check and the project's own
+       equivalence run both prove the patched netlist against the patched
+       RTL. The plan now says so.
+     - rtl check and ``make equiv`` in ``make signoff``.
+     - passes
+   * - E10
+     - The new runs stand in a further bench beside the twelve of 1.2, so the
+       bench limit no longer bounds them, and at a release only the twelve
+       count.
+     - medium
+     - None within the job: its bench must keep every 1.2 run unchanged,
+       and the bench check takes twelve at most. The further bench runs in
+       coverage and mutants, and ``make signoff`` runs them, but neither the
+       bench check nor the release run judges them. The README lists this.
+     - coverage and mutants of ``make signoff``.
+     - open
+   * - E11
+     - The RTL change named no failing run and no run record, as the plan's
+       rule for changes after RTL freeze asks.
+     - low
+     - The run record release_1_3 gives the failing run on the 1.2 RTL and
+       the figures of the ECO.
+     - oversize on the 1.2 RTL.
+     - fixed
+
 Known gaps in the covering tests
 --------------------------------
 
@@ -829,14 +962,29 @@ Known gaps in the covering tests
   only in the cycle after its capture edge, three cycles after the read
   request, so an ungated register changes no port. On the transmit pair a
   waiting header now sits in the capture register, and the same mutant fails
-  every run.
+  every run. While ``scan_en`` is high the gate passes every edge anyway, so
+  the mutant changes no port in any mode and no test was written for it. The
+  mutant tool's proof and its clock gate analysis of it (mutant 12, on
+  ``rx_lo`` of engine 3) both reach their CPU limit without a verdict, also
+  with patience raised to 30, so it stays a survivor.
 - Bit 4 of the receive header queue's one-hot write pointer in engine 4, held
-  high, survives. Every push then also writes the last entry, and after the
-  pointer turns, more entries with it. A read returns a wrong header only when
-  the queue holds two headers or more, and the testbench never queues two
-  headers in that engine. The testbench is locked for release 1.1, so no run
-  was added.
+  high, is caught by the run header_backlog. Every push then also writes the
+  last entry, and after the pointer turns, more entries with it, so a read
+  returns a wrong header once the queue holds two headers or more. In
+  header_backlog each engine takes a DP header with a payload and then seven
+  header-only packets back to back while its path holds no credits, and a
+  second such burst while path credits arrive two at a time. Under the mutant
+  a header TLP of engine 4 leaves with the wrong upper bytes in the first
+  burst. design.json holds the twelve runs that the bench check allows, so
+  header_backlog is a further bench run in the sign-off configuration. It
+  counts for coverage and mutants, but not for the bench check or at a
+  release.
 - The condition ``running`` in the BIST sequencer's fail logic, held high,
   survives. The extra cycles come after a finished run, when every engine has
   stopped its gated clock with its last fail bit set, so ``fail`` cannot
-  change.
+  change. An engine's fail bits are final in the cycle its done rises, and
+  the sequencer registers both in one stage, so ``fail`` takes its final
+  value in the cycle the run ends with or without the mutant. No test can see
+  it at the ports, and none was written. The mutant tool's proof of it
+  (mutant 100) reaches its CPU limit without a verdict, also with patience
+  raised to 30, so it stays a survivor.

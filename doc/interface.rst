@@ -63,9 +63,9 @@ test_mode                   in  1     scan test mode
 
 Path ``e`` of the tunnel side belongs to engine ``e``. Credit bits and adapter
 IDs at or above ENGINES are ignored on input and held at zero on output.
-The block never reads ``hub_in_sop`` or ``tunnel_in_bytes``, because packet
-and TLP boundaries follow the length fields of their headers. Both are driven
-on output.
+The block never reads ``hub_in_sop`` or ``tunnel_in_bytes``, because a hub
+packet ends at its ``eop`` and a TLP starts at its ``sop``. Both are driven on
+output.
 
 Hub side
 --------
@@ -195,9 +195,9 @@ The data beats that follow a discarded header are discarded too, up to their
 is answered and discarded like any other copy, and returns no credit, since
 its first copy did. An LRTY from the hub clears the wait, and an LRTY
 that arrives while the engine does not wait is ignored. Data beats that no
-header announced are discarded and counted as a link error. A command word
-whose bits [10:8] are not zero counts as a bad command, and the second slot of
-a command beat is read only when ``bytes`` is 15.
+header announced are discarded, and each such beat counts as a link error. A
+command word whose bits [10:8] are not zero counts as a bad command, and the
+second slot of a command beat is read only when ``bytes`` is 15.
 
 Every hub beat for an engine passes its ingress queue of 16 beats on the way
 to the receive buffer, and waits there while the buffer is read for
@@ -378,7 +378,8 @@ Tunnel-in handling
 A TLP is routed to the engine whose ingress HopID equals its HopID. A TLP with a
 bad HEC, a HopID that no engine has or a reserved PDF is discarded and counted
 in TUNNEL_DROPS. A header TLP whose header is a DP header with a length above
-1,024 is handled as one with a reserved PDF. A TLP with a known HopID and a
+1,024 is handled as one with a reserved PDF. A header TLP is one beat, and a
+dropped TLP of any kind ends at its ``eop``. A TLP with a known HopID and a
 reserved PDF, or with such a header, still has its credits returned. A data TLP that no open packet of its path awaits, such as
 one whose header TLP was dropped for a bad HEC, is discarded uncounted and its
 credits are returned. The data TLPs that follow a dropped oversize header are
@@ -476,8 +477,12 @@ address        name            type  reset        fields
                                                   [23:16] link errors
 ============== =============== ===== ============ ================================
 
-Header errors count headers answered with LBAD and oversize headers from the
-hub. TUNNEL_DROPS counts oversize header TLPs with the other dropped TLPs.
+Header errors count each header answered with LBAD and each oversize header
+accepted under rule 4 of Receiving from the hub, not its resent copies and
+not one discarded while the engine waits for LRTY. TUNNEL_DROPS counts
+oversize header TLPs with the other dropped TLPs, also those addressed to a
+disabled engine. An engine's ERRORS keeps its value while the engine is
+disabled.
 HOPID of engine ``e`` resets to egress and ingress ``16 + e``. The fail bits of
 BIST_RESULT are, from bit 0: ``rx_lo``, ``rx_hi``, ``tx_lo``, ``tx_hi``,
 ``rx_hdr``, ``retry_hdr``. Counters saturate at all ones. A RETRY_TIMEOUT write

@@ -90,10 +90,15 @@ Release 1.3
 Release 1.3 corrects the handling of a DP header's data length, as a
 functional ECO on the signed-off 1.2 layout. The link and the transmit path
 read the length from bits [47:32], and the receive path only from bits
-[42:32], so a length above 1,024 from the hub made the link and the receive
-path disagree on where the packet ends. From the tunnel, such a length puts
-the packet beyond the 64 units of the transmit window, and the engine's
-tunnel-to-hub direction stops for good. The interface specification now
+[42:32]. From the hub, a length of 2,048 or more reads otherwise in the
+receive path (2,048 reads as 0 while the link expects a DPP), so the two
+disagree on where the packet ends, and a length of 1,025 to 2,047 is
+forwarded into a 64-beat slot. From the tunnel, a length above 4,032 puts the
+packet beyond the 64 units of the transmit window, and the engine's
+tunnel-to-hub direction stops for good, while 1,025 to 4,032 bytes go to the
+hub as a DPP above the protocol's limit. The oversize run of the new bench
+fails on the 1.2 RTL at its first case (a 1,025-byte header is forwarded as
+a TLP). The interface specification now
 gives one 16-bit field and drops such a header on both sides (Header packet,
 Receiving from the hub and Tunnel-in handling there).
 
@@ -138,9 +143,11 @@ to a copy. The ECO runs as stages after the 1.2 flow:
 
 The sign-off configuration holds a [frozen] table against the routed 1.2
 layout (ports, pins, pin order, outline, placement and clock tree), and
-lists each removed or moved cell under ``except``. Its equivalence check
-proves the patched netlist against the synthesis of the patched RTL, and the
-rtl check against the patched RTL. The targets are those of the
+lists each removed or moved cell under ``except``, as the ECO's own reports
+give them. Its equivalence check proves the patched netlist against the
+synthesis of the patched RTL, and its rtl check, like the project's own
+equivalence run in ``make signoff``, proves it against the patched RTL
+itself, so a fault of the synthesis would not pass. The targets are those of the
 specification in the same outline. The bench takes twelve runs at most, and
 1.2 has twelve, so the new runs form a further bench of the same testbench,
 which coverage and mutants count.
