@@ -234,7 +234,7 @@ class Prover:
             stack.pop()
         return variables[(side, net)]
 
-    def patterns(self, targets, count, chooser):
+    def patterns(self, targets, count, chooser, bias=0.5):
         """Leaf values under which nets take given values, drawn apart by random assumptions.
 
         A target of two nets asks for them to differ."""
@@ -254,7 +254,7 @@ class Prover:
             leaves = sorted((k for k in variables if k[0] in ("leaf", "port")), key=repr)
             for _ in range(count):
                 for share in (0.3, 0.1, 0.0):
-                    assumptions = [variables[k] if chooser.random() < 0.5 else -variables[k]
+                    assumptions = [variables[k] if chooser.random() < bias else -variables[k]
                                    for k in leaves if chooser.random() < share]
                     solver.conf_budget(CONFLICT_BUDGET)
                     if solver.solve_limited(assumptions=assumptions):
@@ -386,12 +386,16 @@ def main():
     prover = Prover({"old": old, "new": new}, gates)
     chooser = random.Random(1)
     extra = []
+    # Sparse and dense draws as well as even ones, so that short lengths and
+    # single type bits occur among the headers that pass their checks.
     for name, pin, net in changed:
         old_net = old.instances[name][1][pin]
-        for side, target in (("new", net), ("old", old_net)):
-            for value in (0, 1):
-                extra.extend(prover.patterns([(side, target, value)], PATTERNS_PER_TARGET, chooser))
-        extra.extend(prover.patterns([("new", net, 1), ("old", old_net, 1)], 2 * PATTERNS_PER_TARGET, chooser))
+        for bias in (0.5, 0.15, 0.85):
+            for side, target in (("new", net), ("old", old_net)):
+                for value in (0, 1):
+                    extra.extend(prover.patterns([(side, target, value)], PATTERNS_PER_TARGET, chooser, bias))
+            extra.extend(prover.patterns([("new", net, 1), ("old", old_net, 1)], 2 * PATTERNS_PER_TARGET,
+                                         chooser, bias))
     width = WIDTH + len(extra)
     mask = (1 << width) - 1
     extra_values = {}
@@ -551,13 +555,14 @@ def main():
                     terms.append(input_net)
         return terms
 
-    def resubstitute(name, net):
+    def resubstitute(name, net, preferred=()):
         nonlocal proofs
         attempts = 0
         unit = name.rsplit(".", 1)[0]
         partners = [old_d[n] for n in sorted(old_d) if n.rsplit(".", 1)[0] == unit]
         target = new_values[net]
         terms = small_terms(net)
+        terms = [t for t in preferred if t in terms] + [t for t in terms if t not in preferred]
         # The register's own old next state comes first, and the gating
         # partner that is true least often, which makes the tightest term.
         own = old_d[name]
@@ -590,10 +595,17 @@ def main():
                                     return None
         return None
 
+    # A second pass tries first the terms that gate most registers in the
+    # first, since one term (here the oversize compare) carries the change
+    # into every engine, and a rare look-alike can pass the simulation.
+    first_pass = {name: resubstitute(name, net) for name, pin, net in changed if name in old_d}
+    counts = collections.Counter(found[4] for found in first_pass.values() if found)
+    preferred = [term for term, _ in counts.most_common()]
+
     sys.setrecursionlimit(100000)
     endpoint_references = []
     for name, pin, net in changed:
-        found = resubstitute(name, net) if name in old_d else None
+        found = resubstitute(name, net, preferred) if name in old_d else None
         if found is None:
             endpoint_references.append((name, pin, resolve(net)))
             continue
