@@ -60,12 +60,7 @@ except = [
   "_138737_",
   "_138738_",
   "_138739_",
-  "_144930_",
-  "_144966_",
-  "_144976_",
-  "g_engine\\[0\\].u_link.data_mode\\[1\\]$_DFFE_PP_",
-  "g_engine\\[1\\].u_link.header_valid$_DFF_P_",
-  "g_engine\\[2\\].u_link.data_mode\\[1\\]$_DFFE_PP_",
+  "g_engine\\[2\\].u_link.header_error$_DFF_P_",
   "load_slew17214",
   "rebuffer21560",
   "rebuffer24568",
@@ -74,17 +69,13 @@ except = [
   "rebuffer27844",
   "rebuffer27861",
   "rebuffer28665",
-  "rebuffer941",
-  "remap22282",
+  "rebuffer934",
+  "remap22412",
   "remap23530",
   "remap23531",
   "remap23532",
-  "u_hub_if.in_data\\[32\\]$_DFF_P_",
   "u_hub_if.in_data\\[35\\]$_DFF_P_",
-  "u_hub_if.in_data\\[41\\]$_DFF_P_",
-  "u_hub_if.in_data\\[42\\]$_DFF_P_",
   "u_hub_if.in_data\\[43\\]$_DFF_P_",
-  "u_hub_if.in_data\\[46\\]$_DFF_P_",
 ]
 reason = "the ECO removes the gates of the changed registers' old cones that nothing else reads, and the repair after it moves the cells that it resizes and a port buffer beside one of them"
 
