@@ -152,6 +152,11 @@ specification in the same outline. The bench takes twelve runs at most, and
 1.2 has twelve, so the new runs form a further bench of the same testbench,
 which coverage and mutants count.
 
+The run record release_1_3 gives the trials of the ECO and the sign-off of
+release 1.3, commit c67adb3: one ``make signoff`` on a clean checkout gave
+SIGNOFF PASS with every own script passing, and the release run on the same
+layout gave SIGNOFF PASS.
+
 RTL freeze
 ----------
 

@@ -4,7 +4,9 @@ Runs
 Each row is a run that decided something. Figures come from the run named in
 the first column, at the slow corner for setup and the fast corner for hold,
 and the record of the run gives its cause and outcome. Rows at the GDS stage
-give the flow's own figures after the ECO. A dash marks a figure
+give the flow's own figures after the ECO, and rows at the ECO repair stage
+the flow's figures after the repair that follows the functional ECO of
+release 1.3. A dash marks a figure
 that the run did not reach. Area is cells and macros, from synthesis (syn) or
 from the placed design (pl).
 
@@ -38,4 +40,10 @@ hold_recovery, trial9             GDS          +13.6    0        +10.7    0 shor
 release_1_2, 66698ef (fails)      sign-off     +27.0    0        +10.6    0 short   0     -
 hold_recovery, trial11            GDS          +26.3    0        +11.5    0 short   0     -
 release_1_2, 6ae6100              sign-off     +33.0    0        +11.4    0 short   0     -
+release_1_3, trial1               ECO repair   -869.8   -        +11.5    -         -     -
+release_1_3, trial3               ECO repair   -70.7    -        +11.5    -         0     -
+release_1_3, trial4 (footprint)   ECO repair   -40.5    -        +11.5    -         0     -
+release_1_3, trial4 (fails equiv) ECO repair   +15.5    -        +10.0    -         0     -
+release_1_3, trial7               ECO repair   +15.4    -        +10.0    -         0     -
+release_1_3, c67adb3              sign-off     +19.5    0        +9.9     -         0     -
 ================================= ============ ======== ======== ======== ========= ===== ============

@@ -10,16 +10,16 @@ tranas_u3a,bench_lgood_latency_cycles,4
 tranas_u3a,bench_size_256_gbps,20
 tranas_u3a,bench_size_512_gbps,20
 tranas_u3a,bench_size_64_gbps,17.92
-tranas_u3a,cell_area_um2,20178.4
+tranas_u3a,cell_area_um2,20187.4
 tranas_u3a,core_area_um2,56413
 tranas_u3a,die_area_um2,58636.8
 tranas_u3a,excepted_endpoints,2754
 tranas_u3a,exceptions,9
-tranas_u3a,hold_slack_ns,0.011408
+tranas_u3a,hold_slack_ns,0.009925
 tranas_u3a,max_delays_ns,0.709
 tranas_u3a,period_ns,0.709
-tranas_u3a,power_mw,181.99
-tranas_u3a,setup_slack_ns,0.033048
-tranas_u3a,synth_cells,89287
+tranas_u3a,power_mw,182.046
+tranas_u3a,setup_slack_ns,0.01952
+tranas_u3a,synth_cells,89600
 tranas_u3a,timed_endpoints,215653
-tranas_u3a,wire_length_um,1.29824e+06
+tranas_u3a,wire_length_um,1.30196e+06
