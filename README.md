@@ -9,20 +9,20 @@ scan. This build has five engines (ENGINES = 5) and 30 SRAM macros.
 
 ![Routed layout of release 1.3: signal routing on M2 to M7, macros in mirrored pairs against the north and south edges](runs/routed.png)
 
-**Release 1.3: commit `c67adb3`, SIGNOFF PASS with every own script passing from `make signoff`, and SIGNOFF PASS from the
-release run (`signoff run --release`) on the same layout.** Release 1.3 drops a DP header
-whose length is above 1,024 bytes on both sides, as the interface now
-specifies, and was made as a functional ECO on the signed-off 1.2 layout:
-same outline, same pins, and every unchanged cell where it was (the [frozen]
-check of sign-off passes against the 1.2 layout). The RTL and testbench
-changes stand as patches in `eco/`, so that `make` still rebuilds the 1.2
-layout from the frozen RTL before patching it. `make signoff` on a clean
-checkout of commit `c67adb3`, with `build/` empty, rebuilt the 1.2 layout,
-the ECO, the GDS, the views and every check (run release_1_3 in
-`runs/release_1_3.rst`, figures in `runs/signoff.csv`), and the release run
-on that layout compared every figure with the record. Later commits change
-only documents and run records. The figures below come from that run unless
-another run is named.
+**Release 1.3: commit `c67adb3`, SIGNOFF PASS with every own script passing
+from `make signoff`, and SIGNOFF PASS from the release run (`signoff run
+--release`) on the same layout.** Release 1.3 drops a DP header whose length
+is above 1,024 bytes on both sides, as the interface now specifies, and was
+made as a functional ECO on the signed-off 1.2 layout: same outline, same
+pins, and every unchanged cell where it was (the [frozen] check of sign-off
+passes against the 1.2 layout). The RTL and testbench changes stand as patches
+in `eco/`, so that `make` still rebuilds the 1.2 layout from the frozen RTL
+before patching it. `make signoff` on a clean checkout of commit `c67adb3`,
+with `build/` empty, rebuilt the 1.2 layout, the ECO, the GDS, the views and
+every check (run release_1_3 in `runs/release_1_3.rst`, figures in
+`runs/signoff.csv`), and the release run on that layout compared every figure
+with the record. Later commits change only documents and run records. The
+figures below come from that run unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -133,13 +133,13 @@ It runs the model's and scripts' tests, the proof of the ingress queue bound
 with its failing variants, `signoff run signoff/tranas_u3a.toml --only
 lock,design,bench,coverage,mutants` on the patched sources, synthesis and the
 1.2 flow to GDS, a layout gate after placement, `signoff run --early` on the
-placed DEF, the floorplan and utilization checks, a gate on router
-violations and the flow's final slack of the 1.2 layout, the ECO stages to
-GDS, the same gate on the patched layout, the SLVT share, the equivalence
-check of the patched netlist against the patched RTL, and the four-state and
-scan shift simulations. A clean clone of the release commit `c67adb3` passed it through `.ci/run`,
-with an empty HOME, in 23 minutes on this machine, while the release's `make
-signoff` ran beside it.
+placed DEF, the floorplan and utilization checks, a gate on router violations
+and the flow's final slack of the 1.2 layout, the ECO stages to GDS, the same
+gate on the patched layout, the SLVT share, the equivalence check of the
+patched netlist against the patched RTL, and the four-state and scan shift
+simulations. A clean clone of the release commit `c67adb3` passed it through
+`.ci/run`, with an empty HOME, in 23 minutes on this machine, while the
+release's `make signoff` ran beside it.
 
 Other targets:
 
