@@ -80,6 +80,7 @@ module u3a_link
   logic        header_reject;
   logic        header_dropped;
   logic        header_payload;
+  logic        header_oversize;
 
   assign is_header = in_valid && in_kind == KIND_HEADER;
   assign is_data = in_valid && in_kind == KIND_DATA;
@@ -99,6 +100,7 @@ module u3a_link
                       && !(crc16_good && crc5_good && seq_good);
   assign header_dropped = is_header && !header_accept;
   assign header_payload = in_data[4:0] == TYPE_DP && in_data[47:32] != 16'd0;
+  assign header_oversize = in_data[4:0] == TYPE_DP && in_data[47:32] > 16'd1024;
 
   // RECEIVED LINK COMMANDS
 
@@ -164,9 +166,13 @@ module u3a_link
       end
 
       // A dropped header with a bad CRC-16 may still have a DPP behind it, so its
-      // data beats are discarded without counting them as stray.
+      // data beats are discarded without counting them as stray. So are those of
+      // a DP header longer than 1,024 bytes, which is acknowledged, since its
+      // CRC-16 is good, but not forwarded.
       if (header_accept) begin
-        data_mode <= header_payload ? DATA_FORWARD : DATA_NONE;
+        data_mode <= !header_payload ? DATA_NONE
+                   : header_oversize ? DATA_DISCARD
+                   : DATA_FORWARD;
       end else if (header_dropped) begin
         data_mode <= (header_payload || !crc16_good) ? DATA_DISCARD : DATA_NONE;
       end else if (is_data && in_eop) begin
@@ -186,10 +192,10 @@ module u3a_link
       payload_crc <= 1'b0;
       header_error <= 1'b0;
     end else begin
-      header_valid <= header_accept;
+      header_valid <= header_accept && !header_oversize;
       payload_valid <= forward_beat;
       payload_crc <= forward_beat && in_eop;
-      header_error <= header_reject;
+      header_error <= header_reject || (header_accept && header_oversize);
     end
     if (is_header || is_data) begin
       received_beat <= in_data;
@@ -274,7 +280,14 @@ module u3a_link
   logic       send_retry;
   logic       send_credit_1;
   logic       send_credit_2;
+  logic       oversize_credit;
+  logic [2:0] credits_1_gained;
 
+  // The type-1 credit of a dropped oversize header is owed at once. Only such a
+  // header raises header_error together with an LGOOD verdict. The late grant
+  // only selects between the sums, so that it passes no adder.
+  assign oversize_credit = header_error && verdict_good;
+  assign credits_1_gained = credits_1_owed + {2'd0, credit_return_1} + {2'd0, oversize_credit};
   assign cmd_free = !cmd_valid || cmd_grant;
   assign send_retry = cmd_free && retry_owed;
   assign send_credit_1 = cmd_free && !retry_owed && credits_1_owed != 3'd0;
@@ -289,7 +302,7 @@ module u3a_link
       cmd_is_retry <= 1'b0;
       retry_sent <= 1'b0;
     end else begin
-      credits_1_owed <= credits_1_owed + {2'd0, credit_return_1} - {2'd0, send_credit_1};
+      credits_1_owed <= send_credit_1 ? credits_1_gained - 3'd1 : credits_1_gained;
       credits_2_owed <= credits_2_owed + {2'd0, credit_return_2} - {2'd0, send_credit_2};
       retry_owed <= (retry_owed && !send_retry) || retry_request;
       if (cmd_free) begin

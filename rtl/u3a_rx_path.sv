@@ -174,7 +174,7 @@ module u3a_rx_path
   logic         head_valid;
   logic [95:0]  head_header;
   logic         head_is_dp;
-  logic [10:0]  head_length;          // payload bytes, zero unless DP
+  logic [10:0]  head_length;          // payload bytes, zero unless DP; the link drops longer ones
   logic [2:0]   head_tlps;
   logic [6:0]   head_total_beats;
   logic [7:0]   head_last_length;

@@ -116,6 +116,9 @@ module u3a_tunnel_if
   // HEADER CHECK
   // The HEC, PDF and HopID compares are registered before they are combined, because
   // the credit add behind them does not fit in the cycle after the port register.
+  // A header TLP whose DP header is longer than 1,024 bytes is handled as one with a
+  // reserved PDF: it is dropped and counted, and its credit is returned. The data
+  // TLPs behind it then find no open packet and are discarded.
   logic                   check_valid;
   logic [127:0]           check_data;
   logic                   check_sop;
@@ -139,7 +142,9 @@ module u3a_tunnel_if
       check_eop <= rx_eop;
       check_bytes <= rx_bytes;
       check_hec_good <= hec_parallel(rx_data[31:8]) == rx_data[7:0];
-      check_pdf_known <= rx_data[31:28] >= PDF_HEADER && rx_data[31:28] <= PDF_LAST_BAD;
+      check_pdf_known <= rx_data[31:28] >= PDF_HEADER && rx_data[31:28] <= PDF_LAST_BAD
+                         && !(rx_data[31:28] == PDF_HEADER && rx_data[36:32] == TYPE_DP
+                              && rx_data[79:64] > 16'd1024);
       check_cost <= data_tlp_credits(rx_data[15:8]);
       for (int e = 0; e < ENGINES; e++) begin
         check_match[e] <= hopid_in[e] == rx_data[26:16];

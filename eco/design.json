@@ -1,95 +1,0 @@
-{
-  "top": "tranas_u3a",
-  "files": [
-    "build/eco/src/rtl/u3a_pkg.sv",
-    "build/eco/src/rtl/u3a_clock_gate.sv",
-    "build/eco/src/rtl/u3a_sync.sv",
-    "build/eco/src/rtl/u3a_reset_sync.sv",
-    "build/eco/src/rtl/u3a_sram_256x64.sv",
-    "build/eco/src/rtl/u3a_sram_128x64.sv",
-    "build/eco/src/rtl/u3a_mbist.sv",
-    "build/eco/src/rtl/u3a_mbist_seq.sv",
-    "build/eco/src/rtl/u3a_link.sv",
-    "build/eco/src/rtl/u3a_rx_path.sv",
-    "build/eco/src/rtl/u3a_tx_path.sv",
-    "build/eco/src/rtl/u3a_engine.sv",
-    "build/eco/src/rtl/u3a_hub_if.sv",
-    "build/eco/src/rtl/u3a_tunnel_if.sv",
-    "build/eco/src/rtl/u3a_regs.sv",
-    "build/eco/src/rtl/u3a_ring_cdc.sv",
-    "build/eco/src/rtl/u3a_ring_node.sv",
-    "build/eco/src/rtl/tranas_u3a.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 0.709,
-      "target_ns": 0.709
-    },
-    {
-      "port": "ring_clk",
-      "period_ns": 5.0,
-      "target_ns": 5.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "ring_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "tranas_u3a_tb",
-    "files": [
-      "build/eco/src/tb/u3a_tb_pkg.sv",
-      "build/eco/src/tb/u3a_hub_model.sv",
-      "build/eco/src/tb/u3a_tunnel_model.sv",
-      "build/eco/src/tb/u3a_ring_model.sv",
-      "build/eco/src/tb/tranas_u3a_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=bist",
-      "+test=errors",
-      "+test=flow",
-      "+test=credit_delay",
-      "+test=sizes",
-      "+test=resets",
-      "+test=ready_low",
-      "+test=random +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=ring",
-      "+test=bist_fault +memory_fault"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "model/u3a_ref.py",
-  "macros": [
-    "fakeram_256x64",
-    "fakeram7_128x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/config.mk",
-    "sdc": [
-      "constraints/common.sdc"
-    ]
-  },
-  "goal": null,
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
