@@ -6,12 +6,22 @@ if {![info exists sdc_mode]} {
   set sdc_mode flow
 }
 
+# SPEED GRADE
+# Each grade gives its core period and its hub and tunnel budgets in ps, as
+# Tcl or environment variables: 709, 285 and 355 at 1.41 GHz, and 667, 266.8
+# and 333.5 at 1.5 GHz.
+foreach name {CORE_PERIOD HUB_DELAY TUNNEL_DELAY} {
+  if {![info exists $name]} {
+    set $name $::env($name)
+  }
+}
+
 # CLOCKS
 if {$sdc_mode eq "shift"} {
   set core_period 10000
   set ring_period 10000
 } else {
-  set core_period 709
+  set core_period $CORE_PERIOD
   set ring_period 5000
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -66,17 +76,17 @@ set core_outside [at_mean_arrival core_clk]
 # HUB SIDE
 set hub_inputs [get_ports -filter "direction == input" hub_*]
 set hub_outputs [get_ports -filter "direction == output" hub_*]
-set_input_delay {*}$core_outside -max 285 $hub_inputs
+set_input_delay {*}$core_outside -max $HUB_DELAY $hub_inputs
 set_input_delay {*}$core_outside -min 0 $hub_inputs
-set_output_delay {*}$core_outside -max 285 $hub_outputs
+set_output_delay {*}$core_outside -max $HUB_DELAY $hub_outputs
 set_output_delay {*}$core_outside -min 0 $hub_outputs
 
 # TUNNEL SIDE
 set tunnel_inputs [get_ports -filter "direction == input" tunnel_*]
 set tunnel_outputs [get_ports -filter "direction == output" tunnel_*]
-set_input_delay {*}$core_outside -max 355 $tunnel_inputs
+set_input_delay {*}$core_outside -max $TUNNEL_DELAY $tunnel_inputs
 set_input_delay {*}$core_outside -min 0 $tunnel_inputs
-set_output_delay {*}$core_outside -max 355 $tunnel_outputs
+set_output_delay {*}$core_outside -max $TUNNEL_DELAY $tunnel_outputs
 set_output_delay {*}$core_outside -min 0 $tunnel_outputs
 
 # RING_CLK INTERFACE
@@ -109,12 +119,13 @@ set_output_delay {*}$ring_outside -min 0 $ring_chain_out
 
 # CLOCK CROSSINGS
 # Every crossing goes through a synchronized handshake with qualified data,
-# so only its delay is bounded, to one core period, and hold is not checked.
+# so only its delay is bounded, to one functional core period, and hold is
+# not checked.
 # Each exception carries its reason as -comment, since sign-off would give a
 # comment between two exceptions to the one above it.
-set_max_delay -ignore_clock_latency 709 -from [get_clocks core_clk] -to [get_clocks ring_clk] \
+set_max_delay -ignore_clock_latency $CORE_PERIOD -from [get_clocks core_clk] -to [get_clocks ring_clk] \
   -comment "synchronized handshake from core_clk, bounded to one core period"
-set_max_delay -ignore_clock_latency 709 -from [get_clocks ring_clk] -to [get_clocks core_clk] \
+set_max_delay -ignore_clock_latency $CORE_PERIOD -from [get_clocks ring_clk] -to [get_clocks core_clk] \
   -comment "synchronized handshake from ring_clk, bounded to one core period"
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk] \
   -comment "no hold check on the synchronized crossing from core_clk"
@@ -123,7 +134,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk] \
 
 # RESETS
 set reset_ports [get_ports {core_rst_n ring_rst_n}]
-set_max_delay -ignore_clock_latency 709 -from $reset_ports \
+set_max_delay -ignore_clock_latency $CORE_PERIOD -from $reset_ports \
   -comment "asynchronous reset pins into reset synchronizers, bounded to one core period"
 set_false_path -hold -from $reset_ports \
   -comment "no hold check from the asynchronous reset pins"

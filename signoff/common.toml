@@ -1,0 +1,88 @@
+patience = 3
+
+[files]
+synth = "build/flow/synth/tranas_u3a.v"
+def = "build/flow/results/asap7/tranas_u3a/base/6_final.def"
+gds = "build/flow/results/asap7/tranas_u3a/base/6_final.gds"
+
+# FURTHER BENCH RUNS
+# The bench check takes twelve runs at most, and the twelve of release 1.2
+# stay as they are, so the runs of the length rule and of the header backlog
+# form a further bench of the same testbench.
+[[extra_bench]]
+top = "tranas_u3a_tb"
+files = ["tb/u3a_tb_pkg.sv", "tb/u3a_hub_model.sv", "tb/u3a_tunnel_model.sv", "tb/u3a_ring_model.sv", "tb/tranas_u3a_tb.sv"]
+defines = ["FURTHER_RUNS"]
+plusargs = ["+test=oversize", "+test=header_backlog"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched after placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["hub_in_sop", "tunnel_in_bytes"]
+reason = "framing follows the header's length field, so the block reads neither the hub's sop nor the transport layer's byte count"
+
+[[allow]]
+what = "unread_input"
+names = ["tunnel_out_credit[5]", "tunnel_out_credit[6]", "tunnel_out_credit[7]"]
+reason = "credit bits of paths 5 to 7, which have no engine in the five-engine build"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.request", "u_ring_cdc.acknowledge"]
+reason = "four-phase handshake of a ring register access, each level through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.request_write", "u_ring_cdc.request_address", "u_ring_cdc.request_wdata"]
+to = ["u_ring_cdc.req_write", "u_ring_cdc.req_address", "u_ring_cdc.req_wdata"]
+reason = "held on the ring side while the request is up, loaded on the core side once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.response_error", "u_ring_cdc.response_rdata"]
+to = ["u_ring_cdc.ring_resp_error", "u_ring_cdc.ring_resp_rdata"]
+reason = "held on the core side while the acknowledge is up, loaded on the ring side once the synchronized acknowledge is seen"
+
+# Scan drives the resets straight from the pins, so the reset scheme holds in
+# the functional modes only, and shift mode is not searched.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func", "bist"]
+reason = "each reset pin reaches a two-flop synchronizer in each clock domain"
+
+# Ports that the specification's budgets leave out of a mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["core_rst_n", "ring_rst_n", "scan_en", "test_mode"]
+driver = "BUFx2_ASAP7_75t_R"
