@@ -84,11 +84,14 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(FINAL_SCRIPTS)
 	$(FLOW) do-gds
 
 # FUNCTIONAL ECO
-# Release 1.3 is the 1.2 layout patched in place. The changed RTL and
-# testbench stand as patches in eco/, applied to a copy. The changed RTL is
-# synthesized with the operator choices of the 1.2 synthesis, the listed
+# A change to a released layout is made in place. Its RTL and testbench
+# changes stand as patches in eco/ (rtl.patch, tb.patch), applied to a copy,
+# with the registers that they change in eco/registers.txt. The changed RTL is
+# synthesized with the operator choices of the release's synthesis, the listed
 # registers take their new cones, built from the layout's own nets where
-# these compute the same, and only new cells move or are routed again.
+# these compute the same, and only new cells move or are routed again. The
+# release layout below then names the patched one, and the checks take the
+# patched RTL and netlist. Release 1.3 was made so, at commit c67adb3.
 ECO = build/eco
 ECO_SOURCES = $(ECO)/src
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
@@ -120,8 +123,8 @@ $(ECO_SOURCES)/patched: eco/rtl.patch eco/tb.patch $(RTL_FILES) $(BENCH_FILES)
 	patch -d $(ECO_SOURCES) -p1 -s --no-backup-if-mismatch < eco/tb.patch
 	touch $@
 
-# The 1.2 RTL is synthesized again for its operator choices, and its netlist
-# must be the layout's own.
+# The released RTL is synthesized again for its operator choices, and its
+# netlist must be the layout's own.
 $(ECO_BASE_SYNTH_DIR)/choices.txt: $(NETLIST) tools/synth_eco.tcl
 	mkdir -p $(ECO_BASE_SYNTH_DIR)
 	SYNTH_DIR=$(ECO_BASE_SYNTH_DIR) SYNTH_RTL="$(RTL_FILES)" $(ECO_SYNTH_ENV) \
@@ -156,9 +159,9 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
 	$(ECO_FLOW) do-gds
 
 # RELEASE LAYOUT
-# Pictures, views and checks judge the patched layout.
-FINAL_RESULTS = $(ECO_RESULTS)
-FINAL_REPORTS = $(ECO_REPORTS)
+# Pictures, views and checks judge the layout of the flow.
+FINAL_RESULTS = $(RESULTS)
+FINAL_REPORTS = $(REPORTS)
 
 # CHECKS AND PICTURES
 check-floorplan: $(RESULTS)/3_place.odb
@@ -190,13 +193,10 @@ runs/routed.png: $(FINAL_RESULTS)/6_final.gds flow/routed_picture.tcl
 
 # HOLD CELLS
 # Hold cells of the routed layout by path class, stage and unit, with the
-# clock figures that explain them. The stages up to global routing are those
-# of the 1.2 layout, linked beside the patched one with their logs, and the
-# repair after the patch counts as the last stage.
+# clock figures that explain them.
 HOLD_CELLS = $(FINAL_REPORTS)/hold_cells.txt
 HOLD_STAGES = 3_place 4_cts 5_1_grt 5_4_eco
-HOLD_BASE_STAGES = 3_place 4_cts 5_1_grt
-HOLD_ENV = HOLD_RESULTS=$(FINAL_RESULTS) HOLD_STAGES="$(HOLD_STAGES)" HOLD_FINAL=6_final HOLD_LOGS=$(ECO_LOGS) \
+HOLD_ENV = HOLD_RESULTS=$(FINAL_RESULTS) HOLD_STAGES="$(HOLD_STAGES)" HOLD_FINAL=6_final HOLD_LOGS=$(LOGS) \
 	HOLD_SPEF=$(FINAL_RESULTS)/6_final.spef HOLD_SDC=$(FINAL_RESULTS)/6_final.sdc \
 	HOLD_SLOW_LIBS="$(call corner_libs,SS)" HOLD_FAST_LIBS="$(call corner_libs,FF)"
 
@@ -204,8 +204,6 @@ HOLD_ENV = HOLD_RESULTS=$(FINAL_RESULTS) HOLD_STAGES="$(HOLD_STAGES)" HOLD_FINAL
 hold-cells: $(HOLD_CELLS)
 
 $(HOLD_CELLS): $(FINAL_RESULTS)/6_final.gds tools/hold_cells.tcl
-	for stage in $(HOLD_BASE_STAGES); do ln -sf $(RESULTS)/$$stage.odb $(FINAL_RESULTS)/; done
-	for prefix in 3_ 4_ 5_1_; do ln -sf $(LOGS)/$$prefix*.log $(ECO_LOGS)/; done
 	$(HOLD_ENV) HOLD_REPORT=$@ $(HOLD_COUNT) > $(FINAL_REPORTS)/hold_cells.log
 
 # WORST PATHS
@@ -219,6 +217,20 @@ worst-paths:
 	WORST_SIGNOFF=$(SIGNOFF_OUT) WORST_ODB=$(FINAL_RESULTS)/6_final.odb WORST_MODES="$(MODES)" WORST_SDC_DIR=constraints \
 	WORST_SLOW_LIBS="$(call corner_libs,SS)" WORST_FAST_LIBS="$(call corner_libs,FF)" WORST_REPORT=$(WORST_PATHS) \
 	$(LAYOUT_SCRIPT) scripts/worst_paths.tcl > $(SIGNOFF_OUT)/worst_paths.log
+
+# PATH CLASSES
+# Worst setup slack and failing endpoints of each path class of the plan
+# (ports, header bound, acknowledge loop, macro reads and writes, ring
+# crossings), in each mode at the slow corner, on a placed database.
+CLASS_STAGE ?= 3_place
+CLASS_REPORTS = $(foreach mode,func bist,$(REPORTS)/path_classes_$(CLASS_STAGE)_$(mode).txt)
+
+.PHONY: path-classes
+path-classes: $(CLASS_REPORTS)
+
+$(REPORTS)/path_classes_$(CLASS_STAGE)_%.txt: $(RESULTS)/$(CLASS_STAGE).odb scripts/path_classes.tcl $(wildcard constraints/*.sdc)
+	CLASS_ODB=$< CLASS_MODE=$* CLASS_RC=$(PLATFORM_DIR)/setRC.tcl CLASS_SDC_DIR=constraints CLASS_LIBS="$(call corner_libs,SS)" CLASS_REPORT=$@ \
+	$(LAYOUT_SCRIPT) scripts/path_classes.tcl > $(REPORTS)/path_classes_$(CLASS_STAGE)_$*.log
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing views at the slow and fast corners, netlist, SPEF
@@ -283,16 +295,16 @@ $(CELL_MODELS) $(GATE_MODELS) &: scripts/cell_models.py
 	mkdir -p $(CHECKS)/models
 	$(CHECK_PIN) python3 scripts/cell_models.py --cells $(CELL_MODELS) --gates $(GATE_MODELS) $(CELL_LIBS)
 
-$(CHECKS)/equiv/passed: $(EQUIV_NETLIST) $(ECO_NETLIST) tools/equiv.sh
+$(CHECKS)/equiv/passed: $(EQUIV_NETLIST) $(RTL_FILES) tools/equiv.sh
 	rm -f $@
-	EQUIV_DIR=$(CHECKS)/equiv NETLIST=$(EQUIV_NETLIST) HINTS=$(ECO_SYNTH_DIR)/hints RTL="$(ECO_RTL_FILES)" \
+	EQUIV_DIR=$(CHECKS)/equiv NETLIST=$(EQUIV_NETLIST) HINTS=$(SYNTH_DIR)/hints RTL="$(RTL_FILES)" \
 	LIBERTY="$(CELL_LIBS) $(ADDITIONAL_LIBS)" $(EQUIV_CHECK)
 	touch $@
 
-$(CHECKS)/fourstate/passed: $(ECO_NETLIST) $(MACRO_MODELS) $(CELL_MODELS) $(GATE_MODELS) \
+$(CHECKS)/fourstate/passed: $(RTL_FILES) $(MACRO_MODELS) $(NETLIST) $(CELL_MODELS) $(GATE_MODELS) \
 		$(wildcard tests/fourstate/*.sv) scripts/gated_flops.py tools/fourstate.sh
 	rm -f $@
-	FOURSTATE_DIR=$(CHECKS)/fourstate NETLIST=$(ECO_NETLIST) RTL="$(ECO_RTL_FILES)" MACROS="$(MACRO_MODELS)" \
+	FOURSTATE_DIR=$(CHECKS)/fourstate NETLIST=$(NETLIST) RTL="$(RTL_FILES)" MACROS="$(MACRO_MODELS)" \
 	CELLS=$(CELL_MODELS) GATES=$(GATE_MODELS) $(FOURSTATE_SIM)
 	touch $@
 
@@ -305,10 +317,14 @@ $(CHECKS)/scanshift/passed: $(FINAL_NETLIST) $(MACRO_MODELS) $(CELL_MODELS) $(GA
 
 # CONTINUOUS INTEGRATION
 # The test command: the model's and scripts' tests, the testbench with its
-# coverage and mutants, the flow at full size to GDS, the early sign-off run on
-# the placed layout, and the project's own checks on the placed and routed
+# coverage and mutants, the flow at full size to GDS, the early sign-off runs
+# on the placed layout, and the project's own checks on the placed and routed
 # layouts. A miss of an own check passes only while signoff/pending lists it.
-SIGNOFF_RUN = signoff run signoff/tranas_u3a.toml
+# The layout is built at the 1.5 GHz grade and serves both grades, so the
+# testbench's coverage and mutants run once, at that grade's period.
+GRADES = tranas_u3a_1500mhz tranas_u3a
+SIGNOFF_RUN = signoff run signoff/tranas_u3a_1500mhz.toml
+SIGNOFF_RUN_1410 = signoff run signoff/tranas_u3a.toml
 OWN_CHECK = python3 scripts/own_check.py
 PLACED_ODB = $(RESULTS)/3_place.odb
 
@@ -316,16 +332,15 @@ PLACED_ODB = $(RESULTS)/3_place.odb
 ci:
 	python3 -m pytest -q model tests/scripts
 	$(MAKE) -C formal proofs
-	$(MAKE) eco-sources
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(SIGNOFF_RUN_1410) --only lock,design,bench --out build/signoff/ci_function_1410
 	$(MAKE) place
 	$(OWN_CHECK) place_gate -- $(MAKE) place-gate
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out build/signoff/ci_early
+	$(SIGNOFF_RUN_1410) --early $(PLACED_DEF) --out build/signoff/ci_early_1410
 	$(OWN_CHECK) floorplan -- python3 scripts/check_floorplan.py $(PLACED_DEF)
 	$(OWN_CHECK) utilization -- $(MAKE) utilization
 	$(MAKE) final
-	$(OWN_CHECK) route_gate_1_2 -- $(BASE_ROUTE_GATE)
-	$(MAKE) eco-final
 	$(OWN_CHECK) route_gate -- $(ROUTE_GATE)
 	$(OWN_CHECK) slvt -- python3 scripts/vt_share.py $(FINAL_RESULTS)/6_final.def
 	$(OWN_CHECK) equivalence -- $(MAKE) equiv
@@ -333,22 +348,24 @@ ci:
 	$(OWN_CHECK) scanshift -- $(MAKE) scanshift
 	@echo "CI PASS"
 
-BASE_ROUTE_GATE = python3 scripts/route_gate.py --clocks $(REPORTS)/6_final_clocks.txt --drc $(REPORTS)/5_route_drc.rpt
-# The repair after the patch routes only where it repaired something.
 ROUTE_GATE = python3 scripts/route_gate.py --clocks $(FINAL_REPORTS)/6_final_clocks.txt \
-	--drc $(FINAL_REPORTS)/5_3_functional_eco_drc.rpt \
+	--drc $(FINAL_REPORTS)/5_route_drc.rpt \
 	$$(test -f $(FINAL_REPORTS)/5_4_eco_drc.rpt && echo --drc $(FINAL_REPORTS)/5_4_eco_drc.rpt)
 
 place-gate: $(PLACED_ODB)
 	PLACED_ODB=$(PLACED_ODB) PLACED_TIMING=$(REPORTS)/3_place_timing.txt $(LAYOUT_GATE) flow/place_gate.tcl
 
 # SIGN-OFF
-# Rebuilds the block to GDS and its views, runs the whole sign-off and then
-# the project's own checks, and fails at the end if any of them failed. It
-# runs outside CI, and records its figures in runs/signoff.csv.
-SIGNOFF_OUT = build/signoff/tranas_u3a
+# Rebuilds the block to GDS and its views, runs the whole sign-off of each
+# grade on the one layout and then the project's own checks, and fails at the
+# end if any of them failed. It runs outside CI, and records its figures in
+# runs/signoff.csv.
+SIGNOFF_OUT = build/signoff/tranas_u3a_1500mhz
 SIGNOFF_JOBS = 6
-SPEC_MACRO_MW = fakeram_256x64=4.0 fakeram7_128x64=2.5
+# The specification's full-access power of each macro at 709 ps, and the
+# same scaled to 667 ps
+SPEC_MACRO_MW_tranas_u3a = fakeram_256x64=4.0 fakeram7_128x64=2.5
+SPEC_MACRO_MW_tranas_u3a_1500mhz = fakeram_256x64=4.25 fakeram7_128x64=2.66
 # Workload power by cell group and engine, held to the release's target
 POWER_LIMIT_MW = 100
 POWER_GROUPS = python3 scripts/power_groups.py --def $(FINAL_RESULTS)/6_final.def --limit-mw $(POWER_LIMIT_MW) \
@@ -357,12 +374,16 @@ POWER_GROUPS = python3 scripts/power_groups.py --def $(FINAL_RESULTS)/6_final.de
 .PHONY: signoff
 signoff: views
 	failed=0; \
-	$(SIGNOFF_RUN) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || failed=1; \
+	for grade in $(GRADES); do \
+		signoff run signoff/$$grade.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$$grade || failed=1; \
+	done; \
 	$(OWN_CHECK) route_gate -- $(ROUTE_GATE) || failed=1; \
 	$(OWN_CHECK) slvt -- python3 scripts/vt_share.py $(FINAL_RESULTS)/6_final.def || failed=1; \
 	$(OWN_CHECK) floorplan -- python3 scripts/check_floorplan.py $(PLACED_DEF) || failed=1; \
-	$(OWN_CHECK) macro_power -- python3 scripts/macro_power.py --config signoff/tranas_u3a.toml \
-		--instances $(SIGNOFF_OUT)/power/instances.tsv $(SPEC_MACRO_MW) || failed=1; \
+	$(OWN_CHECK) macro_power -- python3 scripts/macro_power.py --config signoff/tranas_u3a_1500mhz.toml \
+		--instances build/signoff/tranas_u3a_1500mhz/power/instances.tsv $(SPEC_MACRO_MW_tranas_u3a_1500mhz) || failed=1; \
+	$(OWN_CHECK) macro_power_1410 -- python3 scripts/macro_power.py --config signoff/tranas_u3a.toml \
+		--instances build/signoff/tranas_u3a/power/instances.tsv $(SPEC_MACRO_MW_tranas_u3a) || failed=1; \
 	$(OWN_CHECK) power_groups -- $(POWER_GROUPS) $(SIGNOFF_OUT)/power/instances.tsv || failed=1; \
 	$(OWN_CHECK) equivalence -- $(MAKE) equiv || failed=1; \
 	$(OWN_CHECK) fourstate -- $(MAKE) fourstate || failed=1; \

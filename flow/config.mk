@@ -19,6 +19,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # assigns this variable, so the Makefile passes it on make's command line.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# SPEED GRADE
+# One layout serves both grades, so it is built at the faster one. The
+# constraints read these values in ps.
+export CORE_PERIOD = 667
+export HUB_DELAY = 266.8
+export TUNNEL_DELAY = 333.5
+
 # SYNTHESIS
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/$(DESIGN_NAME).v
 export SDC_FILE = $(PROJECT_DIR)/constraints/common.sdc
