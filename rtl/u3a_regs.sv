@@ -147,22 +147,23 @@ module u3a_regs #(
   assign write_accepted = access_valid & access_write & ~access_error;
 
   // READ MUX
+  // At most one select is set, since each comes from one decoded address, so
+  // the registers are ORed under their selects rather than chained by
+  // priority, which kept every bit behind all the later selects.
   logic [31:0] read_value;
 
   always_comb begin
     read_value = '0;
-    if (access_id) read_value = ID_VALUE;
-    if (access_enable) read_value[ENGINES-1:0] = enable;
-    if (access_bist_control) read_value[0] = bist_select;
-    if (access_bist_status) read_value[2:0] = {bist_fail, bist_done, bist_running};
-    if (access_retry_timeout) read_value[15:0] = retry_timeout;
-    if (access_tunnel_drops) read_value[15:0] = tunnel_drops;
+    read_value |= {32{access_id}} & ID_VALUE;
+    read_value |= {32{access_enable}} & 32'(enable);
+    read_value |= {32{access_bist_control}} & 32'(bist_select);
+    read_value |= {32{access_bist_status}} & 32'({bist_fail, bist_done, bist_running});
+    read_value |= {32{access_retry_timeout}} & 32'(retry_timeout);
+    read_value |= {32{access_tunnel_drops}} & 32'(tunnel_drops);
     for (int e = 0; e < ENGINES; e++) begin
-      if (access_engine[e]) begin
-        if (access_hopid) read_value = {5'd0, hopid_in[e], 5'd0, hopid_out[e]};
-        if (access_bist_result) read_value = {23'd0, bist_engine_done[e], 2'd0, bist_engine_fail[e]};
-        if (access_errors) read_value = {8'd0, link_errors[e], payload_errors[e], header_errors[e]};
-      end
+      read_value |= {32{access_engine[e] & access_hopid}} & {5'd0, hopid_in[e], 5'd0, hopid_out[e]};
+      read_value |= {32{access_engine[e] & access_bist_result}} & {23'd0, bist_engine_done[e], 2'd0, bist_engine_fail[e]};
+      read_value |= {32{access_engine[e] & access_errors}} & {8'd0, link_errors[e], payload_errors[e], header_errors[e]};
     end
   end
 

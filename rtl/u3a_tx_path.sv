@@ -636,7 +636,9 @@ module u3a_tx_path
       end
       retry_request <= request_retry;
 
-      if (!retry_timer_run || accept_any || retry_timer_expired) begin
+      // An expiry raises retry_pending, which stops the timer and clears it
+      // at the next edge, so the compare stays off the timer's own input.
+      if (!retry_timer_run || accept_any) begin
         retry_timer <= 16'd0;
       end else begin
         retry_timer <= retry_timer + 16'd1;
