@@ -7,6 +7,10 @@ BUILD = build/flow
 include flow/config.mk
 include tools/tools.mk
 
+# SPEED GRADES
+# One layout is signed off under the configuration of each grade.
+GRADES = tranas_u3a_1500mhz tranas_u3a
+
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -241,7 +245,12 @@ FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 MODES = func bist shift
 corner_libs = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*)))) $(ADDITIONAL_LIBS)
-VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_NAME),.gds .lef .v .spef _slow.lib _fast.lib $(MODES:%=_%.sdc))
+# The constraints of each mode are written once for each grade, named after
+# the grade's sign-off configuration.
+GRADE_VARS_tranas_u3a = CORE_PERIOD=709 HUB_DELAY=285 TUNNEL_DELAY=355
+GRADE_VARS_tranas_u3a_1500mhz = CORE_PERIOD=667 HUB_DELAY=266.8 TUNNEL_DELAY=333.5
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_NAME),.gds .lef .v .spef _slow.lib _fast.lib) \
+	$(foreach grade,$(GRADES),$(MODES:%=$(VIEWS)/$(grade)_%.sdc))
 VIEWS_ENV = VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEWS_ODB=$(FINAL_ODB) \
 	VIEWS_SPEF=$(FINAL_RESULTS)/6_final.spef VIEWS_SDC_DIR=constraints
 
@@ -259,10 +268,11 @@ $(VIEW_FILES) &: $(FINAL_RESULTS)/6_final.gds flow/views.tcl flow/views_mode.tcl
 		$(VIEWS_WRITER) flow/views.tcl > $(VIEWS_WORK)/slow.log
 	$(VIEWS_ENV) VIEWS_CORNER=fast VIEWS_LIBS="$(call corner_libs,FF)" \
 		$(VIEWS_WRITER) flow/views.tcl > $(VIEWS_WORK)/fast.log
-	for mode in $(MODES); do \
-		$(VIEWS_ENV) VIEWS_MODE=$$mode VIEWS_SLOW_LIBS="$(call corner_libs,SS)" VIEWS_FAST_LIBS="$(call corner_libs,FF)" \
-			$(VIEWS_WRITER) flow/views_mode.tcl > $(VIEWS_WORK)/$$mode.log || exit 1; \
-	done
+	$(foreach grade,$(GRADES),for mode in $(MODES); do \
+		$(VIEWS_ENV) $(GRADE_VARS_$(grade)) VIEWS_GRADE=$(grade) VIEWS_MODE=$$mode \
+			VIEWS_SLOW_LIBS="$(call corner_libs,SS)" VIEWS_FAST_LIBS="$(call corner_libs,FF)" \
+			$(VIEWS_WRITER) flow/views_mode.tcl > $(VIEWS_WORK)/$(grade)_$$mode.log || exit 1; \
+	done;)
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
@@ -322,7 +332,6 @@ $(CHECKS)/scanshift/passed: $(FINAL_NETLIST) $(MACRO_MODELS) $(CELL_MODELS) $(GA
 # layouts. A miss of an own check passes only while signoff/pending lists it.
 # The layout is built at the 1.5 GHz grade and serves both grades, so the
 # testbench's coverage and mutants run once, at that grade's period.
-GRADES = tranas_u3a_1500mhz tranas_u3a
 SIGNOFF_RUN = signoff run signoff/tranas_u3a_1500mhz.toml
 SIGNOFF_RUN_1410 = signoff run signoff/tranas_u3a.toml
 OWN_CHECK = python3 scripts/own_check.py
@@ -339,6 +348,7 @@ ci:
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out build/signoff/ci_early
 	$(SIGNOFF_RUN_1410) --early $(PLACED_DEF) --out build/signoff/ci_early_1410
 	$(OWN_CHECK) floorplan -- python3 scripts/check_floorplan.py $(PLACED_DEF)
+	$(OWN_CHECK) pins -- $(PIN_CHECK)
 	$(OWN_CHECK) utilization -- $(MAKE) utilization
 	$(MAKE) final
 	$(OWN_CHECK) route_gate -- $(ROUTE_GATE)
@@ -347,6 +357,10 @@ ci:
 	$(OWN_CHECK) fourstate -- $(MAKE) fourstate
 	$(OWN_CHECK) scanshift -- $(MAKE) scanshift
 	@echo "CI PASS"
+
+# Same outline, pins and pin positions as release 1.3, so that the block drops
+# into the floorplan of the 1.41 GHz part
+PIN_CHECK = python3 scripts/pin_list.py $(PLACED_DEF) --compare tests/cases/pins_release_1_3.txt
 
 ROUTE_GATE = python3 scripts/route_gate.py --clocks $(FINAL_REPORTS)/6_final_clocks.txt \
 	--drc $(FINAL_REPORTS)/5_route_drc.rpt \
@@ -380,6 +394,7 @@ signoff: views
 	$(OWN_CHECK) route_gate -- $(ROUTE_GATE) || failed=1; \
 	$(OWN_CHECK) slvt -- python3 scripts/vt_share.py $(FINAL_RESULTS)/6_final.def || failed=1; \
 	$(OWN_CHECK) floorplan -- python3 scripts/check_floorplan.py $(PLACED_DEF) || failed=1; \
+	$(OWN_CHECK) pins -- $(PIN_CHECK) || failed=1; \
 	$(OWN_CHECK) macro_power -- python3 scripts/macro_power.py --config signoff/tranas_u3a_1500mhz.toml \
 		--instances build/signoff/tranas_u3a_1500mhz/power/instances.tsv $(SPEC_MACRO_MW_tranas_u3a_1500mhz) || failed=1; \
 	$(OWN_CHECK) macro_power_1410 -- python3 scripts/macro_power.py --config signoff/tranas_u3a.toml \

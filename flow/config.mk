@@ -81,9 +81,15 @@ export MACRO_CLOCK_LEAD = 40
 export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 # Sizes tried for each macro's clock gate when it is hung on the tree
 export MACRO_CLOCK_GATES = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
-# Sign-off read hold at FF at most 0.6 ps under the flow's own figure, on
-# scan shift paths between neighbouring flops.
-export HOLD_SLACK_MARGIN = 1
+# Hold repair cures violations only. With a margin of 0 or more it also pads
+# ends that already meet hold, which at 667 ps took 1,773 of the 1,924 hold
+# cells of the global-route stage. The routed ECO stage repairs to 3 ps on
+# extracted parasitics, held by the specification's 8 ps of hold uncertainty
+# plus the margin, because sign-off read hold at FF up to 2.2 ps under the
+# flow's own figure on scan shift paths in the func mode.
+export HOLD_SLACK_MARGIN = -0.1
+export ECO_HOLD_SLACK_MARGIN = 3
+export ECO_HOLD_UNCERTAINTY = 11
 # Hold repair takes setup slack down to the setup margin, often on the shared
 # start of a critical path, and sign-off must keep about 11 ps of setup.
 export SETUP_SLACK_MARGIN = 15

@@ -76,11 +76,15 @@ for {set round 1} {1} {incr round} {
     eco_route {
       apply_clock_moves $moves
     }
-  } elseif {$setup < 0 || $hold < 0 || $limits > 0} {
+  } elseif {$setup < 0 || $hold < $::env(ECO_HOLD_SLACK_MARGIN) || $limits > 0} {
     eco_route {
       repair_design -slew_margin $::env(SLEW_MARGIN)
       repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+      # The margin is held by the hold uncertainty, because any repair
+      # margin of 0 or more also pads ends that already meet hold.
+      set_clock_uncertainty -hold $::env(ECO_HOLD_UNCERTAINTY) [all_clocks]
       repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+      read_budgets
     }
   } else {
     break

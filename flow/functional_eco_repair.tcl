@@ -99,13 +99,14 @@ for {set round 1} {1} {incr round} {
   read_budgets
   lassign [violations] setup hold limits
   utl::info FLW 970 "Repair round $round: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $limits limit violations."
-  if {$round > $rounds || ($setup >= 0 && $hold >= 0 && $limits == 0)} {
+  if {$round > $rounds || ($setup >= 0 && $hold >= $::env(ECO_HOLD_SLACK_MARGIN) && $limits == 0)} {
     break
   }
   eco_route {
     repair_design -slew_margin $::env(SLEW_MARGIN)
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves -skip_last_gasp \
       -skip_buffer_removal -skip_remap -skip_pin_swap
+    set_clock_uncertainty -hold $::env(ECO_HOLD_UNCERTAINTY) [all_clocks]
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
   }
 }

@@ -1,3 +1,23 @@
+# PORT BUFFERS
+# Every switching input must reach the logic through a buffer. The
+# timing-driven global placement can take the port buffer out again (seen on
+# tunnel_out_credit[1] at 667 ps), so an input whose net reaches anything but
+# one buffer or inverter gets a buffer of its own. Unread inputs stay bare.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set name [$bterm getName]
+  if {$name in {core_clk ring_clk} || [string match scan_in* $name]} continue
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] == 0} continue
+  if {[llength $iterms] == 1 && [regexp {^(BUF|INV|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $name]] \
+    -buffer_name port_buffer -net_name port_net
+  incr port_buffers
+}
+puts "port buffers added: $port_buffers"
+
 # TIMING REPAIR
 # The stock flow repairs setup only after the clock tree. The placed layout is
 # repaired here, so that its timing can be judged before the tree is built.
