@@ -943,6 +943,98 @@ faults found:
      - oversize on the 1.2 RTL.
      - fixed
 
+Release 1.4 review
+------------------
+
+The plan of the 1.5 GHz grade was reviewed with only the requirements, the
+specification and the plan, by working the cases that the job names through
+it at 667 ps. These cases held:
+
+* A header at the latency bound. The plan adds no stage, so the header takes
+  7 of 9 cycles and the LGOOD 4 of 7, and the loaded bound is 7 + 17 + 4 = 28
+  cycles. A cycle leaves about 525 ps of logic with the derate, against about
+  200 ps for a crossing of the core.
+* A lost LGOOD with the acknowledge loop one cycle longer. Retry, sequence
+  numbers and credits behave the same at 4 and 5 cycles, because the window
+  of 8 and the rule for headers 1 to 8 behind count headers, not cycles
+  (row G4 gives what a stage would cost).
+* Credits 1.2 us late. The round trip is 1,799 cycles against 1,692, but the
+  bytes in flight at 20 Gb/s are the same, and 54 of the 64 path credits are
+  needed from the tunnel and 53 toward it.
+* A ring write while BIST runs. The request is held on the ring side until
+  the synchronized acknowledge, so the data has at least one core period
+  beyond its 667 ps bound, and a response still comes within 9 ring cycles.
+  A BIST_CONTROL write, and an ENABLE write that sets a bit, are refused
+  during the run as specified.
+* Scan shift and capture after a mode change. Shift forces every clock gate
+  open and holds the macros idle, and capture differs from func only in the
+  reset select. Only the bounds of 667 ps change in shift mode.
+* The ring crossings under the 667 ps bound. Both handshake levels pass two
+  flops, and the data is qualified by the synchronized level.
+
+The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 27 22 11
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - G1
+     - The specification and the integration notes gave the 709 ps part
+       only. A chip that gives the hub the 285 ps of the notes needs
+       285 + 400.2 = 685.2 ps of a 667 ps cycle, 18.2 ps short, and the
+       tunnel side 21.5 ps short.
+     - medium
+     - The interface gives both periods, and the integration notes give the
+       budgets of each grade (266.8 ps hub, 333.5 ps tunnel, 266.8 ps core
+       scan ports, 667 ps on the reset pins). The plan's 1.4 section
+       derives them. Each grade's sign-off configuration holds the
+       constraints to its own budgets.
+     - sign-off sdc and slack of both configurations, release run
+       release_1_4.
+     - fixed
+   * - G2
+     - The plan said that the skid count takes ``tunnel_out_ready`` a cycle
+       late. Only ``reserved`` does, and ``skid_count`` takes it in the same
+       cycle through the pop and the 5-bit sum. With the 13.5 ps hold cell
+       of 1.3, the +6.7 ps at placement would become -6.8 ps.
+     - low
+     - The sentence is corrected, and the plan gives the routed slack and
+       hold cells of this path (Port input hold). The fallback, if a later
+       layout misses here, is to let ``tunnel_out_ready`` select between two
+       precomputed counts.
+     - sign-off slack at 667 ps, worst paths of release_1_4.
+     - fixed
+   * - G3
+     - The plan named a run that had no record, and its closure figure
+       (+27 ps) matched neither the flow (+22.5 ps) nor sign-off (+29.7 ps)
+       of the first routed layout. The class table left out shift mode,
+       where the 667 ps bound on the reset pins reaches every core flop's
+       synchronous reset through the test-mode select.
+     - low
+     - The run record grade_1500 gives the class figures and the routed
+       figures of each trial at sign-off, shift mode's reset paths included
+       (+151.4 ps on the first routed layout).
+     - run grade_1500, sign-off slack in shift mode.
+     - fixed
+   * - G4
+     - The plan's reason against a longer acknowledge loop was wrong. A lost
+       LGOOD is handled alike at 4 and 5 cycles. What a stage at the link's
+       check would cost is the header bound too (8 of 9 cycles, because
+       ``header_valid`` is also the verdict register), a loaded bound of
+       29 cycles (32 at eight engines, above the bench's limit of 31), and
+       the oversize credit owed a cycle later.
+     - low
+     - The plan gives these costs, keeps the loop as it is, and keeps the
+       stage as the fallback for a layout that misses there.
+     - latency and flow at 667 ps (fn1500 bench run), sign-off slack.
+     - fixed
+
 Known gaps in the covering tests
 --------------------------------
 

@@ -15,6 +15,24 @@ layout figures below come from the flow reports of the layout that ``make
 signoff`` built and signed off (run closure_signoff), and each names the
 report it was read from.
 
+Release 1.4
+-----------
+
+Release 1.4 is one layout that serves two speed grades, the 1.41 GHz part
+(709 ps) and the 1.5 GHz part (667 ps). It has the function of 1.3, the same
+outline and the same pins at the same positions, so it drops into the
+floorplan that takes the 1.41 GHz part. For integration this means:
+
+* The chip chooses the grade by its clock. At 667 ps the neighbours close
+  their side of every ``core_clk`` port in less time, as the budget table
+  under Clocks and port budgets gives.
+* The views are written once from the layout. The timing views do not
+  depend on the period, and the constraints of each mode are written for
+  each grade (``tranas_u3a_*.sdc`` for 1.41 GHz, ``tranas_u3a_1500mhz_*.sdc``
+  for 1.5 GHz).
+* The layout is new, so the clock tree, the hold cells and the figures of
+  the abstract are those of the 1.4 layout.
+
 Release 1.3
 -----------
 
@@ -54,8 +72,10 @@ netlist ``tranas_u3a.v``            routed netlist with scan, without taps,
 SPEF    ``tranas_u3a.spef``         parasitics extracted from the routed
                                     layout, one file for both corners
 SDC     ``tranas_u3a_func.sdc``,    constraints of each mode as the timer
-        ``tranas_u3a_bist.sdc``,    holds them on the routed layout
-        ``tranas_u3a_shift.sdc``
+        ``tranas_u3a_bist.sdc``,    holds them on the routed layout, at
+        ``tranas_u3a_shift.sdc``    709 ps
+SDC     ``tranas_u3a_1500mhz_*``    the same three modes at 667 ps
+        ``.sdc``
 ======= =========================== ==========================================
 
 The GDS and the SPEF are copied from the flow's final results. The other views
@@ -168,7 +188,8 @@ Clocks and port budgets
 clock    func, bist  shift      source
 ======== =========== ========== =================================================
 core_clk 709 ps      10 ns      the chip's core clock, which also clocks the hub
-                                port and the transport layer
+         (667 ps at             port and the transport layer
+         1.5 GHz)
 ring_clk 5 ns        10 ns      the register ring's clock, asynchronous to
                                 ``core_clk``
 ======== =========== ========== =================================================
@@ -212,7 +233,22 @@ to 40                                        4 ns in shift)
 =================================== ======== ============================= ======
 
 The reset pins are asynchronous. Inside the block their paths to the
-synchronizers are held to 709 ps, with no hold check.
+synchronizers are held to one core period, with no hold check.
+
+From release 1.4 the same GDS serves two speed grades. The 1.5 GHz part
+gives the neighbours less time on every ``core_clk`` port, so a chip that
+takes it must close its side of the hub and the transport layer 18.2 ps and
+21.5 ps shorter than at 1.41 GHz.
+
+=================================== ================== ==================
+budget outside, in and out          1.41 GHz (709 ps)  1.5 GHz (667 ps)
+=================================== ================== ==================
+``hub_*``                           285 ps             266.8 ps (40%)
+``tunnel_*``                        355 ps             333.5 ps (50%)
+``scan_in``, ``scan_out`` bits 0    283.6 ps           266.8 ps
+to 40 in func and bist
+reset pins to the synchronizers     709 ps             667 ps
+=================================== ================== ==================
 
 Resets
 ------
@@ -256,7 +292,9 @@ Test
 mode   core_clk    ring_clk    held by the chip
 ====== =========== =========== ===============================================
 func   709 ps      5 ns        ``test_mode`` 0, ``scan_en`` 0
+       (667 ps)
 bist   709 ps      5 ns        ``test_mode`` 0, ``scan_en`` 0, BIST selected
+       (667 ps)
                                over the ring
 shift  10 ns       10 ns       ``test_mode`` 1, ``scan_en`` 1
 ====== =========== =========== ===============================================

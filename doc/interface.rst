@@ -27,7 +27,8 @@ both high. Valid, once raised, is held with its beat until the transfer.
 =========================== === ===== ===========================================
 port                        dir width meaning
 =========================== === ===== ===========================================
-core_clk                    in  1     core clock, 709 ps
+core_clk                    in  1     core clock, 709 ps, or 667 ps in the
+                                  1.5 GHz grade
 ring_clk                    in  1     register ring clock, 5 ns, asynchronous
 core_rst_n                  in  1     core reset, active low
 ring_rst_n                  in  1     ring reset, active low
@@ -568,6 +569,9 @@ func   709 ps       5 ns        test_mode 0, scan_en 0, BIST select 0
 bist   709 ps       5 ns        test_mode 0, scan_en 0, BIST select 1
 shift  10 ns        10 ns       test_mode 1, scan_en 1
 ====== ============ =========== ================================================
+
+The 1.5 GHz grade runs ``core_clk`` at 667 ps in func and bist. Every
+behaviour above is counted in cycles and is the same at both grades.
 
 In test mode the synchronized resets follow the reset pins directly, so scan
 controls them. While ``scan_en`` is high the macros are not accessed.

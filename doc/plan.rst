@@ -5,8 +5,9 @@ Tranas-U3A is the USB3 tunnel adapter of a USB4 dock router. Each adapter
 engine terminates one SuperSpeedPlus link from the dock's internal hub and
 carries its packets across the USB4 transport layer as TLPs tagged with a
 HopID. This build has five engines (ENGINES = 5) and 30 single-port SRAM
-macros. The block is flat on ASAP7 with one core clock of 709 ps (1.41 GHz)
-and a 200 MHz register ring clock that is asynchronous to it. Both interfaces
+macros. The block is flat on ASAP7 with one core clock of 709 ps (1.41 GHz),
+or 667 ps (1.5 GHz) in the faster grade of release 1.4, and a 200 MHz
+register ring clock that is asynchronous to it. Both interfaces
 are 128-bit valid/ready streams, one beat a cycle in each direction. What is
 seen at the ports and registers is specified in the Tranas-U3A interface, and
 this note does not repeat it. Here we derive the sizes, budgets, floorplan and
@@ -156,6 +157,182 @@ The run record release_1_3 gives the trials of the ECO and the sign-off of
 release 1.3, commit c67adb3: one ``make signoff`` on a clean checkout gave
 SIGNOFF PASS with every own script passing, and the release run on the same
 layout gave SIGNOFF PASS.
+
+Release 1.4
+-----------
+
+Release 1.4 is a 1.5 GHz speed grade of the 1.3 function. The core clock is
+667 ps at SS, 0.63 V and 100 C, with the same 5% derates and the same 21 ps
+and 8 ps of uncertainty, in the outline and with the pins of 1.3, so that the
+part drops into the floorplan that takes the 1.41 GHz part. One layout is
+built at 667 ps and signed off at both grades, and its GDS serves both. The
+length rule of 1.3 now stands in ``rtl/`` and ``tb/``, so the flow builds the
+1.3 function from RTL, and the testbench is the one of 1.3 unchanged. Release
+1.3 is rebuilt from its own commit, c67adb3.
+
+The grades differ only in their constraints. Each mode of a sign-off
+configuration passes the period and the port budgets to the constraints as
+variables (``CORE_PERIOD``, ``HUB_DELAY``, ``TUNNEL_DELAY``), and the flow sets
+the values of the faster grade.
+
+==================================== ============ ============
+item                                 1.41 GHz     1.5 GHz
+==================================== ============ ============
+core period                          709 ps       667 ps
+hub budget, each way                 285 ps       266.8 ps (40%)
+tunnel budget, each way              355 ps       333.5 ps (50%)
+core scan ports in func and bist     283.6 ps     266.8 ps (40%)
+bound of crossings and reset inputs  709 ps       667 ps
+full access, 256x64 macro            4.0 mW       4.25 mW
+full access, 128x64 macro            3.9 mW       4.15 mW
+==================================== ============ ============
+
+Every setup budget is tighter at 667 ps. Inside the block a hub port keeps
+400.2 ps after its budget against 424 ps, a tunnel port 333.5 ps against
+354 ps, and a path between registers 42 ps less. A layout that meets setup
+at 667 ps therefore meets it at 709 ps. Hold does not depend on the period,
+and the window for port registers is 5% of the period, 33.4 ps at 667 ps
+against 35.5 ps. The full-access power of a macro scales with the clock, so
+the IR run adds 4.25 mW and 4.15 mW at 667 ps. With the derates and
+uncertainty, the budgets of the Timing section become, at 667 ps:
+
+================================ ================================= ========
+path                             budget                            left
+================================ ================================= ========
+hub input                        667 - 266.8 - 21 - 15 ps setup    364 ps
+hub output                       667 - 266.8 - 21 - 80 ps clock    299 ps
+                                 to output
+tunnel input                     667 - 333.5 - 21 - 15             298 ps
+tunnel output                    667 - 333.5 - 21 - 80             233 ps
+================================ ================================= ========
+
+The neighbours of the 1.5 GHz part close their side of the hub and of the
+transport layer 18.2 ps and 21.5 ps shorter than at 1.41 GHz, as the
+integration notes state (design review, G1).
+
+Path classes at 667 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+We took the 1.3 RTL unchanged through synthesis and placement at 667 ps,
+with scan flops, clock gates, the derates and the uncertainty in place
+(``make path-classes``, run grade_1500, trial1). Synthesis gave 90,219 cells
+against 89,600 at 709 ps, and its estimate before any repair was -209 ps.
+The table gives each class of the plan at the slow corner in the func mode,
+after the placement's buffering and sizing (``3_4_place_resized``) and after
+its setup repair (``3_place``). The bist mode gives the same figures, except
+that the clock gate enables of the transmit path are not reached in bist.
+
+============================== =================== =================== =======================================
+class                          after sizing        after setup repair  worst path at 667 ps
+                               (ps, failing ends)  (ps, failing ends)
+============================== =================== =================== =======================================
+hub input                      +43.6, 0            +47.4, 0            ``hub_out_ready`` to the hub-out skid
+tunnel input                   -1.1, 1             +6.7, 0             ``tunnel_out_ready`` to ``skid_count``
+hub and tunnel outputs         over +50            over +50
+header bound across the core   -4.7, 1             +24.7, 0            TLP credits to the tunnel arbiter
+acknowledge loop               -27.4, 36           +8.4, 0             ``u_hub_if.in_data`` to the link
+macro pins, read and write     over +50            over +50
+read data into the engine      -30.1, 38           +12.8, 0            ``u_tx_hi.rdata`` to the CRC-32
+macro input registers (BIST    -32.1, 15           +30.6, 0            ingress read to ``u_rx_lo.wdata_q``
+mux)
+ring crossings, 667 ps bound   over +50            over +50
+within the receive path        -113.9, 107         +12.1, 0            reader offset to the ingress count
+within the transmit path       -94.8, 164          -26.4, 2            ``retry_timer`` increment and compare
+link to header error counters  -101.6, 8           over +50
+within the register file       -25.6, 2            -20.2, 1            RETRY_TIMEOUT read mux to ``resp_rdata``
+============================== =================== =================== =======================================
+
+Every class of the plan meets after the placement's repair. Two paths inside
+units miss it, the retry timer and one read of the register file, and both
+ask for a change of their cone (RTL changes below). The repair after the tree
+closed both on trial1 all the same, and the routed trial1 read +29.7 ps of
+setup and +8.2 ps of hold at sign-off. In shift mode the 667 ps bound on the
+reset pins reaches the synchronous reset of every core flop through the
+test-mode select of ``u3a_reset_sync``, and meets by +151.4 ps there.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+* Port paths. The hub side keeps +47 ps at placement. The tunnel input path
+  from ``tunnel_out_ready`` to the skid count keeps +6.7 ps. Only
+  ``reserved`` takes the transfer a cycle late, and ``skid_count`` takes
+  ``tunnel_out_ready`` in the same cycle, through the pop and its 5-bit sum
+  (design review, G2). If a layout misses there, ``tunnel_out_ready`` would
+  select between two sums computed ahead of it. The hold cell that 1.3 put on
+  this path is taken up below (Port input hold).
+* Header bound. The arbiter's path from the TLP credits meets by +24.7 ps,
+  and the latency of 7 cycles is unchanged.
+* Acknowledge loop. The path from the hub-in register to the link's header
+  state meets by +8.4 ps at placement, and was the third worst path of 1.3.
+  A stage there would cost more than the LGOOD's fifth cycle. The link's
+  ``header_valid`` is also the header's verdict register, so the header
+  would take 8 of its 9 cycles as well, the loaded bound would become
+  29 cycles (32 at eight engines, above the testbench's limit of 31), and the
+  credit of an oversize header would be owed a cycle later (design review,
+  G4). The stage stays the fallback for a layout that misses there.
+* Macro paths. No path at a macro pin comes within 50 ps in either mode, and
+  the BIST mux ahead of the input register meets by +30.6 ps, so BIST runs
+  at 667 ps with no exception.
+* Ring crossings. The 667 ps bound leaves more than 50 ps.
+* Units. The retry timer and the register read change their cones.
+
+The floorplan, the pins, the macro placement and the power grid are those of
+1.3. SLVT stays the flow's choice within the 25% of the specification.
+
+RTL changes
+~~~~~~~~~~~
+
+Both changes follow the placement report of trial1 (``3_place``) and keep
+every port and register behaviour cycle for cycle.
+
+* The retry timer cleared itself on expiry, so its 16-bit compare with
+  RETRY_TIMEOUT drove the select of all 16 bits behind the increment
+  (-26.4 ps on ``retry_timer[15]``). An expiry also sets ``retry_pending``,
+  which stops the timer, so the timer now clears at the next edge instead.
+  It holds RETRY_TIMEOUT + 1 for that one cycle, which nothing reads.
+* The register file's read mux was written as a chain of overriding
+  selects, so each bit of ``resp_rdata`` passed every later select
+  (-20.2 ps from RETRY_TIMEOUT). Each select comes from one decoded address,
+  so at most one is set, and the registers are now ORed under their selects.
+
+With both, synthesis estimates -136 ps before repair instead of -209 ps, and
+placement meets by +11.8 ps with no failing endpoint (run grade_1500,
+trial3). Latencies, rates and every figure of the testbench are unchanged.
+
+Port input hold
+~~~~~~~~~~~~~~~
+
+In 1.3 the worst setup path ran from ``tunnel_out_ready`` to
+``u_tunnel_if.skid_count[3]``, and a hold cell on it cost about 13.5 ps. The
+register's clock is not late. On the routed 1.3 layout it arrives 6.7 ps
+after the mean at FF and 8.9 ps after it at SS, on a leaf of the ordinary
+depth, and every path through the cell meets hold by +35 ps with it, so by
+about +20 ps without it. The cell (``hold30550``) was put on the stem after
+the port's input buffer by the repair after the functional ECO, which found
+no hold violation at all. With a hold margin of 0 or more the repair also
+pads ends that meet hold narrowly, for coupling and variation, and it padded
+30 ends with 9 cells there. The same padding made most of the hold cells at
+667 ps: the global-route stage of trial1 cured its 13 violations with 151
+cells and padded on to 1,924.
+
+The repair before routing therefore cures violations only (a margin of
+-0.1 ps). The repair after routing, on extracted parasitics, must keep a
+margin, because sign-off read hold at FF up to 2.2 ps below the flow on scan
+shift paths of the func mode (trial2, which had no margin at all, read
+-0.4 ps at sign-off). It holds 3 ps by raising the hold uncertainty in its
+own session to 11 ps with the same negative margin, so the margin is kept
+where hold is short and no end that meets it is padded.
+
+The port registers themselves still need real hold delay. An input port's
+minimum delay of 0 counts from the register nearest the mean, which at FF is
+clocked early with the 0.95 derate, while the capture register is clocked
+late with the 1.05 derate, and no common path is credited between the two.
+On trial1 the hub-in register ``in_data[5]`` needed 40 ps over the reference
+(20 ps of it the derates on about 200 ps of insertion, 20 ps its place at
+the end of a west branch) plus 8 ps of uncertainty and 6.9 ps of hold time,
+against 24 ps through its input buffer. Clocking the input registers ahead
+of the mean would remove most of these cells and give the same time to the
+acknowledge loop, and is left for a later release.
 
 RTL freeze
 ----------
@@ -1025,7 +1202,8 @@ shift  10 ns        10 ns       test_mode 1, scan_en 1
 The BIST select bit is held in one register per engine, to keep the fanout to
 its six wrappers local. Those five registers carry the only case analysis on
 inner pins. The func mode times every functional SRAM path with no exception,
-and the bist mode times the BIST legs at 709 ps.
+and the bist mode times the BIST legs at the core period. The 1.5 GHz grade
+runs func and bist at 667 ps.
 
 Scan and BIST
 -------------

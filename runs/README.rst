@@ -6,7 +6,8 @@ the first column, at the slow corner for setup and the fast corner for hold,
 and the record of the run gives its cause and outcome. Rows at the GDS stage
 give the flow's own figures after the ECO, and rows at the ECO repair stage
 the flow's figures after the repair that follows the functional ECO of
-release 1.3. A dash marks a figure
+release 1.3. From grade_1500 on, the period is 667 ps, and the sign-off rows
+of its trials ran only the slack and electrical checks. A dash marks a figure
 that the run did not reach. Area is cells and macros, from synthesis (syn) or
 from the placed design (pl).
 
@@ -46,4 +47,8 @@ release_1_3, trial4 (footprint)   ECO repair   -40.5    -        +11.5    -     
 release_1_3, trial4 (fails equiv) ECO repair   +15.5    -        +10.0    -         0     -
 release_1_3, trial7               ECO repair   +15.4    -        +10.0    -         0     -
 release_1_3, c67adb3              sign-off     +19.5    0        +9.9     -         0     -
+grade_1500, trial1 (1.3 RTL)      placement    -26.4    -49.1    -        -         -     33,460 syn
+grade_1500, trial1                sign-off     +29.7    0        +8.2     0 short   0     -
+grade_1500, trial2 (fails hold)   sign-off     +36.0    0        -0.4     0 short   0     -
+grade_1500, trial3                placement    +11.8    0        -        -         -     33,458 syn
 ================================= ============ ======== ======== ======== ========= ===== ============
