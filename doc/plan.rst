@@ -334,6 +334,12 @@ against 24 ps through its input buffer. Clocking the input registers ahead
 of the mean would remove most of these cells and give the same time to the
 acknowledge loop, and is left for a later release.
 
+The release layout of commit 1504f6d signs off at +31.1 ps of setup at
+667 ps and +57.4 ps at 709 ps, with +3.1 ps of hold at FF, 2,003 hold cells
+(806 on port paths) and 10.0% SLVT (run release_1_4). Its worst setup path
+at 667 ps, the header bound into the tunnel arbiter, still carries one hold
+cell that the global-route stage put in and routing made unneeded.
+
 RTL freeze
 ----------
 

@@ -51,4 +51,6 @@ grade_1500, trial1 (1.3 RTL)      placement    -26.4    -49.1    -        -     
 grade_1500, trial1                sign-off     +29.7    0        +8.2     0 short   0     -
 grade_1500, trial2 (fails hold)   sign-off     +36.0    0        -0.4     0 short   0     -
 grade_1500, trial3                placement    +11.8    0        -        -         -     33,458 syn
+release_1_4, 1504f6d at 667 ps    sign-off     +31.1    0        +3.1     0 short   0     -
+release_1_4, 1504f6d at 709 ps    sign-off     +57.4    0        +3.1     0 short   0     -
 ================================= ============ ======== ======== ======== ========= ===== ============
