@@ -35,26 +35,24 @@ def test_same_layout_passes(tmp_path):
     assert "PASS" in result.stdout
 
 
-def test_moved_pin_fails(tmp_path):
+def compare_with(tmp_path, pins, die="( 0 0 ) ( 379885 154354 )"):
     listed = tmp_path / "pins.txt"
     old = tmp_path / "old.def"
     new = tmp_path / "new.def"
     write_def(old, PINS)
-    write_def(new, [PINS[0], ("tunnel_in_valid", 379843, 83460)])
+    write_def(new, pins, die)
     run(old, "--write", listed)
-    result = run(new, "--compare", listed)
+    return run(new, "--compare", listed)
+
+
+def test_moved_pin_fails(tmp_path):
+    result = compare_with(tmp_path, [PINS[0], ("tunnel_in_valid", 379843, 83460)])
     assert result.returncode == 1
     assert "moved or changed: tunnel_in_valid" in result.stdout
 
 
 def test_other_outline_fails(tmp_path):
-    listed = tmp_path / "pins.txt"
-    old = tmp_path / "old.def"
-    new = tmp_path / "new.def"
-    write_def(old, PINS)
-    write_def(new, PINS, die="( 0 0 ) ( 379885 160000 )")
-    run(old, "--write", listed)
-    assert run(new, "--compare", listed).returncode == 1
+    assert compare_with(tmp_path, PINS, die="( 0 0 ) ( 379885 160000 )").returncode == 1
 
 
 def test_missing_pins_section_fails(tmp_path):
