@@ -46,7 +46,19 @@ The project's own checks::
 
 Release runs::
 
-@REL@
+   signoff run signoff/tranas_u3a_1500mhz.toml --release -j 3
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS tranas_u3a_1500mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/tranas_u3a.toml --release -j 3
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS tranas_u3a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The two release runs ran side by side on the clone of ``make signoff``,
+with three jobs each, in 93 and 91 minutes, and used at most 38 GB
+together. Each compared its figures with the record of ``make signoff`` in
+``runs/signoff.csv``.
 
 Worst paths at 667 ps
 ---------------------
@@ -121,3 +133,11 @@ workload power, sum over instances  66.0 mW        64.3 mW
 Not run here: no chip-level timing with the neighbours' real budgets, and
 no SRAM model beyond the kit's typical Liberty, so macro paths and macro
 power are estimates.
+
+A clean clone of commit 1504f6d passed ``.ci/run`` with an empty HOME in
+1,760 seconds (29 minutes), while ``make signoff`` ran beside it::
+
+   CHECK equivalence: pass
+   CHECK fourstate: pass
+   CHECK scanshift: pass
+   CI PASS

@@ -18,7 +18,9 @@ and pins, and is built at the faster grade. The length rule of 1.3 now stands
 in `rtl/` and `tb/`, and the testbench is that of 1.3. `make signoff` on a
 clean checkout of commit `1504f6d`, with `build/` empty, built the layout,
 its GDS and views, and ran both sign-off configurations and every check (run
-release_1_4 in `runs/release_1_4.rst`, figures in `runs/signoff.csv`). Later
+release_1_4 in `runs/release_1_4.rst`, figures in `runs/signoff.csv`), in 148
+minutes. The two release runs on the same layout then compared every figure
+with that record and gave SIGNOFF PASS (93 and 91 minutes side by side). Later
 commits change only documents, run records and a test of the pin list
 script. The figures below come from that run at 667 ps unless another run is
 named.
