@@ -65,7 +65,7 @@ paths at 667 ps are listed in `runs/release_1_4.rst`.
 |---|---|---|---|
 | synthesized cells | 89,600 | 90,026 (89,996 by sign-off's count) | synthesis, sign-off design |
 | routed standard cells | 106,749 | 105,708 | `scripts/vt_share.py` |
-| standard-cell area | 20,187 um2 | 19,965 um2 | sign-off goals |
+| standard-cell area | 20,187 um2 | 19,965 um2 | sign-off figures |
 | setup slack at SS, 709 ps | +19.5 ps | +57.4 ps | sign-off slack |
 | setup slack at SS, 667 ps | - | +31.1 ps | sign-off slack |
 | hold slack at FF | +9.9 ps | +3.1 ps | sign-off slack |
