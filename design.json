@@ -2,6 +2,7 @@
   "top": "tranas_u3a",
   "files": [
     "rtl/u3a_pkg.sv",
+    "rtl/u3a_size.sv",
     "rtl/u3a_clock_gate.sv",
     "rtl/u3a_sync.sv",
     "rtl/u3a_reset_sync.sv",

@@ -2,8 +2,8 @@
 module tranas_u3a
   import u3a_pkg::*;
 #(
-  parameter int ENGINES = 5,
-  parameter int SCAN_CHAINS = 42,
+  parameter int ENGINES = u3a_size::ENGINES,
+  parameter int SCAN_CHAINS = u3a_size::SCAN_CHAINS,
   parameter int RING_NODE = 1
 ) (
   input  logic                   core_clk,
