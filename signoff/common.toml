@@ -1,10 +1,3 @@
-patience = 3
-
-[files]
-synth = "build/flow/synth/tranas_u3a.v"
-def = "build/flow/results/asap7/tranas_u3a/base/6_final.def"
-gds = "build/flow/results/asap7/tranas_u3a/base/6_final.gds"
-
 # FURTHER BENCH RUNS
 # The bench check takes twelve runs at most, and the twelve of release 1.2
 # stay as they are, so the runs of the length rule and of the header backlog
@@ -34,11 +27,6 @@ reason = "scan flops are swapped and chains stitched after placement"
 what = "unread_input"
 names = ["hub_in_sop", "tunnel_in_bytes"]
 reason = "framing follows the header's length field, so the block reads neither the hub's sop nor the transport layer's byte count"
-
-[[allow]]
-what = "unread_input"
-names = ["tunnel_out_credit[5]", "tunnel_out_credit[6]", "tunnel_out_credit[7]"]
-reason = "credit bits of paths 5 to 7, which have no engine in the five-engine build"
 
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]

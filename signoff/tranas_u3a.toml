@@ -1,4 +1,4 @@
-include = ["signoff/tranas_u3a.limits.toml", "signoff/common.toml"]
+include = ["signoff/tranas_u3a.limits.toml", "signoff/common.toml", "signoff/five_engines.toml"]
 design = "design.json"
 
 [[mode]]

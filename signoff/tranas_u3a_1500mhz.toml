@@ -1,4 +1,4 @@
-include = ["signoff/tranas_u3a_1500mhz.limits.toml", "signoff/common.toml"]
+include = ["signoff/tranas_u3a_1500mhz.limits.toml", "signoff/common.toml", "signoff/five_engines.toml"]
 design = "design_1500mhz.json"
 
 [[mode]]
