@@ -2,16 +2,23 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-BUILD = build/flow
 
-include flow/config.mk
+# PART
+# The five-engine part is built by default. The eight-engine derivative takes
+# the same rules with its own description, flow settings and build folders
+# (make TARGET-8e).
+DESIGN_JSON ?= design.json
+FLOW_CONFIG ?= flow/config.mk
+BUILD ?= build/flow
+
+include $(FLOW_CONFIG)
 include tools/tools.mk
 
 # SPEED GRADES
 # One layout is signed off under the configuration of each grade.
-GRADES = tranas_u3a_1500mhz tranas_u3a
+GRADES ?= tranas_u3a_1500mhz tranas_u3a
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 RESULTS = $(abspath $(BUILD))/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
@@ -29,7 +36,7 @@ OPENROAD ?= openroad
 # The flow's synthesis step only copies the netlist, and make is told that
 # its outputs are old, so that a call does not redo every stage.
 FLOW = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(BUILD)) \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(FLOW_TOOLS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
@@ -45,7 +52,7 @@ eco: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 flow: place
 
-$(NETLIST): $(RTL_FILES) tools/synth.tcl $(SDC_FILE) flow/config.mk
+$(NETLIST): $(RTL_FILES) tools/synth.tcl $(SDC_FILE) flow/config.mk $(FLOW_CONFIG)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SIGNOFF_DIR=/opt/signoff \
@@ -58,18 +65,18 @@ $(RESULTS)/1_synth.odb: $(NETLIST) $(SDC_FILE)
 	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) flow/config.mk
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) flow/config.mk $(FLOW_CONFIG)
 	$(FLOW) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) flow/config.mk
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) flow/config.mk $(FLOW_CONFIG)
 	$(FLOW) do-place
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) flow/config.mk tools/tools.mk
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) flow/config.mk $(FLOW_CONFIG) tools/tools.mk
 	$(FLOW) do-cts
 
 # Detailed routing starts only from a global route with no gcell edge short
 # of tracks and with setup slack above GLOBAL_ROUTE_SETUP_FLOOR.
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) flow/config.mk tools/tools.mk
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) flow/config.mk $(FLOW_CONFIG) tools/tools.mk
 	$(FLOW) do-5_1_grt
 	PICTURE_DEF=$(RESULTS)/5_1_grt.def CONGESTION_REPORT=$(REPORTS)/congestion.rpt \
 	PICTURE=$(REPORTS)/congestion.png MACRO_LEFS="$(ADDITIONAL_LEFS)" python3 flow/congestion_picture.py
@@ -99,7 +106,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(FINAL_SCRIPTS)
 ECO = build/eco
 ECO_SOURCES = $(ECO)/src
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 ECO_BASE_SYNTH_DIR = $(ECO)/base_synth
 ECO_SYNTH_DIR = $(ECO)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
@@ -108,7 +115,7 @@ ECO_RESULTS = $(abspath $(BUILD))/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
 ECO_REPORTS = $(abspath $(BUILD))/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
 ECO_LOGS = $(abspath $(BUILD))/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
 ECO_FLOW = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) FLOW_VARIANT=eco \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(BUILD)) FLOW_VARIANT=eco \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(FLOW_TOOLS) \
 	-o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
 ECO_SYNTH_ENV = SYNTH_SDC=$(SDC_FILE) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
@@ -169,7 +176,7 @@ FINAL_REPORTS = $(REPORTS)
 
 # CHECKS AND PICTURES
 check-floorplan: $(RESULTS)/3_place.odb
-	python3 scripts/check_floorplan.py $(PLACED_DEF)
+	$(FLOORPLAN_CHECK)
 
 # The synthesized netlist in the frozen core, read from the floorplan, which
 # holds the same cells before scan, buffering and repair. The DEF is written
@@ -184,14 +191,14 @@ utilization: $(FLOORPLAN_DEF)
 $(FLOORPLAN_DEF): $(RESULTS)/2_floorplan.odb
 	$(FLOW) 2_floorplan.odb.def
 
-picture: runs/placed.png
-routed-picture: runs/routed.png
+picture: runs/placed$(PART_SUFFIX).png
+routed-picture: runs/routed$(PART_SUFFIX).png
 
-runs/placed.png: $(RESULTS)/3_place.odb flow/picture.tcl
+runs/placed$(PART_SUFFIX).png: $(RESULTS)/3_place.odb flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE=$@ \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
 
-runs/routed.png: $(FINAL_RESULTS)/6_final.gds flow/routed_picture.tcl
+runs/routed$(PART_SUFFIX).png: $(FINAL_RESULTS)/6_final.gds flow/routed_picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_RESULTS)/6_final.def PICTURE=$@ \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/routed_picture.tcl
 
@@ -239,7 +246,7 @@ $(REPORTS)/path_classes_$(CLASS_STAGE)_%.txt: $(RESULTS)/$(CLASS_STAGE).odb scri
 # HAND-OFF VIEWS
 # GDS, abstract, timing views at the slow and fast corners, netlist, SPEF
 # and the constraints of each mode, all from the routed layout.
-VIEWS = build/views
+VIEWS ?= build/views
 VIEWS_WORK = $(BUILD)/views
 FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 MODES = func bist shift
@@ -249,6 +256,7 @@ corner_libs = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SEQ SIMP
 # the grade's sign-off configuration.
 GRADE_VARS_tranas_u3a = CORE_PERIOD=709 HUB_DELAY=285 TUNNEL_DELAY=355
 GRADE_VARS_tranas_u3a_1500mhz = CORE_PERIOD=667 HUB_DELAY=266.8 TUNNEL_DELAY=333.5
+GRADE_VARS_tranas_u3a_8e = $(GRADE_VARS_tranas_u3a)
 VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_NAME),.gds .lef .v .spef _slow.lib _fast.lib) \
 	$(foreach grade,$(GRADES),$(MODES:%=$(VIEWS)/$(grade)_%.sdc))
 VIEWS_ENV = VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEWS_ODB=$(FINAL_ODB) \
@@ -280,7 +288,7 @@ clean-flow:
 # EQUIVALENCE, FOUR-STATE AND SCAN SHIFT CHECKS
 include tools/checks.mk
 
-CHECKS = build/checks
+CHECKS ?= build/checks
 NETLIST_ODB = $(FINAL_RESULTS)/6_final.odb
 FINAL_NETLIST = $(CHECKS)/netlist/final.v
 EQUIV_NETLIST = $(CHECKS)/netlist/final_no_scan_out.v
@@ -343,24 +351,38 @@ ci:
 	$(MAKE) -C formal proofs
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(SIGNOFF_RUN_1410) --only lock,design,bench --out build/signoff/ci_function_1410
-	$(MAKE) place
-	$(OWN_CHECK) place_gate -- $(MAKE) place-gate
-	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out build/signoff/ci_early
-	$(SIGNOFF_RUN_1410) --early $(PLACED_DEF) --out build/signoff/ci_early_1410
-	$(OWN_CHECK) floorplan -- python3 scripts/check_floorplan.py $(PLACED_DEF)
-	$(OWN_CHECK) pins -- $(PIN_CHECK)
-	$(OWN_CHECK) utilization -- $(MAKE) utilization
-	$(MAKE) final
-	$(OWN_CHECK) route_gate -- $(ROUTE_GATE)
-	$(OWN_CHECK) slvt -- python3 scripts/vt_share.py $(FINAL_RESULTS)/6_final.def
-	$(OWN_CHECK) equivalence -- $(MAKE) equiv
-	$(OWN_CHECK) fourstate -- $(MAKE) fourstate
-	$(OWN_CHECK) scanshift -- $(MAKE) scanshift
+	$(SIGNOFF_RUN_8E) --only lock,design,bench --out build/signoff/ci_function_8e
+	$(MAKE) ci-layout
+	$(MAKE) ci-layout-8e
 	@echo "CI PASS"
 
-# Same outline, pins and pin positions as release 1.3, so that the block drops
-# into the floorplan of the 1.41 GHz part
-PIN_CHECK = python3 scripts/pin_list.py $(PLACED_DEF) --compare tests/cases/pins_release_1_3.txt
+# The layout of one part: the flow to GDS, the early sign-off of each grade on
+# the placed DEF, and the own checks. Keys of the derivative end in _8e.
+ci-layout:
+	$(MAKE) place
+	$(OWN_CHECK) place_gate$(PART_SUFFIX) -- $(MAKE) place-gate
+	for grade in $(GRADES); do \
+		signoff run signoff/$$grade.toml --early $(PLACED_DEF) --out build/signoff/ci_early_$$grade || exit 1; \
+	done
+	$(OWN_CHECK) floorplan$(PART_SUFFIX) -- $(FLOORPLAN_CHECK)
+	$(OWN_CHECK) pins$(PART_SUFFIX) -- $(PIN_CHECK)
+	$(OWN_CHECK) utilization$(PART_SUFFIX) -- $(MAKE) utilization
+	$(MAKE) final
+	$(OWN_CHECK) route_gate$(PART_SUFFIX) -- $(ROUTE_GATE)
+	$(OWN_CHECK) slvt$(PART_SUFFIX) -- python3 scripts/vt_share.py $(FINAL_RESULTS)/6_final.def
+	$(OWN_CHECK) equivalence$(PART_SUFFIX) -- $(MAKE) equiv
+	$(OWN_CHECK) fourstate$(PART_SUFFIX) -- $(MAKE) fourstate
+	$(OWN_CHECK) scanshift$(PART_SUFFIX) -- $(MAKE) scanshift
+
+SIGNOFF_RUN_8E = signoff run signoff/tranas_u3a_8e.toml
+OUTLINE ?= five
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(PLACED_DEF) --config $(FLOW_CONFIG) --outline $(OUTLINE)
+
+# The five-engine part keeps the outline, pins and pin positions of release
+# 1.3, so that it drops into the floorplan of the 1.41 GHz part. The
+# derivative keeps those of its first layout.
+PIN_LIST ?= tests/cases/pins_release_1_3.txt
+PIN_CHECK = python3 scripts/pin_list.py $(PLACED_DEF) --compare $(PIN_LIST)
 
 ROUTE_GATE = python3 scripts/route_gate.py --clocks $(FINAL_REPORTS)/6_final_clocks.txt \
 	--drc $(FINAL_REPORTS)/5_route_drc.rpt \
@@ -374,14 +396,16 @@ place-gate: $(PLACED_ODB)
 # grade on the one layout and then the project's own checks, and fails at the
 # end if any of them failed. It runs outside CI, and records its figures in
 # runs/signoff.csv.
-SIGNOFF_OUT = build/signoff/tranas_u3a_1500mhz
-SIGNOFF_JOBS = 6
+SIGNOFF_OUT = build/signoff/$(firstword $(GRADES))
+SIGNOFF_JOBS ?= 6
 # The specification's full-access power of each macro at 709 ps, and the
 # same scaled to 667 ps
 SPEC_MACRO_MW_tranas_u3a = fakeram_256x64=4.0 fakeram7_128x64=2.5
 SPEC_MACRO_MW_tranas_u3a_1500mhz = fakeram_256x64=4.25 fakeram7_128x64=2.66
-# Workload power by cell group and engine, held to the release's target
-POWER_LIMIT_MW = 100
+SPEC_MACRO_MW_tranas_u3a_8e = $(SPEC_MACRO_MW_tranas_u3a)
+# Workload power by cell group and engine, held to the release's target,
+# which for the derivative is the five-engine one scaled by 8/5
+POWER_LIMIT_MW ?= 100
 POWER_GROUPS = python3 scripts/power_groups.py --def $(FINAL_RESULTS)/6_final.def --limit-mw $(POWER_LIMIT_MW) \
 	$(addprefix --liberty ,$(CELL_LIBS)) $(addprefix --macro-liberty ,$(ADDITIONAL_LIBS))
 
@@ -391,21 +415,29 @@ signoff: views
 	for grade in $(GRADES); do \
 		signoff run signoff/$$grade.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$$grade || failed=1; \
 	done; \
-	$(OWN_CHECK) route_gate -- $(ROUTE_GATE) || failed=1; \
-	$(OWN_CHECK) slvt -- python3 scripts/vt_share.py $(FINAL_RESULTS)/6_final.def || failed=1; \
-	$(OWN_CHECK) floorplan -- python3 scripts/check_floorplan.py $(PLACED_DEF) || failed=1; \
-	$(OWN_CHECK) pins -- $(PIN_CHECK) || failed=1; \
-	$(OWN_CHECK) macro_power -- python3 scripts/macro_power.py --config signoff/tranas_u3a_1500mhz.toml \
-		--instances build/signoff/tranas_u3a_1500mhz/power/instances.tsv $(SPEC_MACRO_MW_tranas_u3a_1500mhz) || failed=1; \
-	$(OWN_CHECK) macro_power_1410 -- python3 scripts/macro_power.py --config signoff/tranas_u3a.toml \
-		--instances build/signoff/tranas_u3a/power/instances.tsv $(SPEC_MACRO_MW_tranas_u3a) || failed=1; \
-	$(OWN_CHECK) power_groups -- $(POWER_GROUPS) $(SIGNOFF_OUT)/power/instances.tsv || failed=1; \
-	$(OWN_CHECK) equivalence -- $(MAKE) equiv || failed=1; \
-	$(OWN_CHECK) fourstate -- $(MAKE) fourstate || failed=1; \
-	$(OWN_CHECK) scanshift -- $(MAKE) scanshift || failed=1; \
-	$(OWN_CHECK) hold_cells -- $(MAKE) hold-cells || failed=1; \
+	$(OWN_CHECK) route_gate$(PART_SUFFIX) -- $(ROUTE_GATE) || failed=1; \
+	$(OWN_CHECK) slvt$(PART_SUFFIX) -- python3 scripts/vt_share.py $(FINAL_RESULTS)/6_final.def || failed=1; \
+	$(OWN_CHECK) floorplan$(PART_SUFFIX) -- $(FLOORPLAN_CHECK) || failed=1; \
+	$(OWN_CHECK) pins$(PART_SUFFIX) -- $(PIN_CHECK) || failed=1; \
+	$(foreach grade,$(GRADES),$(OWN_CHECK) macro_power_$(grade) -- python3 scripts/macro_power.py --config signoff/$(grade).toml \
+		--instances build/signoff/$(grade)/power/instances.tsv $(SPEC_MACRO_MW_$(grade)) || failed=1; ) \
+	$(OWN_CHECK) power_groups$(PART_SUFFIX) -- $(POWER_GROUPS) $(SIGNOFF_OUT)/power/instances.tsv || failed=1; \
+	$(OWN_CHECK) equivalence$(PART_SUFFIX) -- $(MAKE) equiv || failed=1; \
+	$(OWN_CHECK) fourstate$(PART_SUFFIX) -- $(MAKE) fourstate || failed=1; \
+	$(OWN_CHECK) scanshift$(PART_SUFFIX) -- $(MAKE) scanshift || failed=1; \
+	$(OWN_CHECK) hold_cells$(PART_SUFFIX) -- $(MAKE) hold-cells || failed=1; \
 	exit $$failed
 
 # The protocol models run outside CI.
 model:
 	$(MAKE) -C formal
+
+# EIGHT-ENGINE DERIVATIVE
+# Every target of the five-engine part has a twin with the suffix -8e, which
+# builds the derivative at 709 ps in folders of its own.
+PART_8E = DESIGN_JSON=design_8e.json FLOW_CONFIG=flow/config_8e.mk BUILD=build/flow_8e \
+	VIEWS=build/views_8e CHECKS=build/checks_8e GRADES=tranas_u3a_8e PART_SUFFIX=_8e \
+	OUTLINE=eight PIN_LIST=tests/cases/pins_8e.txt POWER_LIMIT_MW=160
+
+%-8e:
+	$(MAKE) --no-print-directory $* $(PART_8E)

@@ -18,6 +18,11 @@ set tap_fanout 30
 set tap_slew 60.0
 set gate_tap_slew 75.0
 
+# Setup below this floor is repaired too. The eight-engine layout came out
+# of the tree and routing at +0.9 ps in the link column, which left no room
+# for what sign-off reads beyond the flow.
+set setup_floor 10.0
+
 # Extracted parasitics, read for each corner. Read once, they leave the fast
 # corner's hold a few ps off.
 proc extract_for_corners {spef} {
@@ -76,7 +81,7 @@ for {set round 1} {1} {incr round} {
     eco_route {
       apply_clock_moves $moves
     }
-  } elseif {$setup < 0 || $hold < $::env(ECO_HOLD_SLACK_MARGIN) || $limits > 0} {
+  } elseif {$setup < $setup_floor || $hold < $::env(ECO_HOLD_SLACK_MARGIN) || $limits > 0} {
     eco_route {
       repair_design -slew_margin $::env(SLEW_MARGIN)
       repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

@@ -9,9 +9,13 @@ import sys
 from collections import defaultdict
 
 # TARGETS
-# Outline frozen with the RTL, in microns (left, bottom, right, top)
-DIE_BOX = (0.0, 0.0, 379.885, 154.354)
-CORE_BOX = (2.052, 2.160, 377.838, 152.280)
+# Outline of each part, die and core in microns (left, bottom, right, top).
+# The five-engine one was frozen with the RTL, and the eight-engine one
+# follows from the derivative's own synthesis.
+OUTLINES = {
+    "five": ((0.0, 0.0, 379.885, 154.354), (2.052, 2.160, 377.838, 152.280)),
+    "eight": ((0.0, 0.0, 466.393, 189.184), (2.052, 2.160, 464.346, 187.110)),
+}
 PIN_SIDES = [
     ("hub_", "west"),
     ("tunnel_", "east"),
@@ -32,6 +36,12 @@ def read_settings(path):
     settings = {}
     with open(path) as config:
         for line in config:
+            # An included file is taken from the same folder.
+            included = re.match(r"\s*include\s+(.+?)\s*$", line)
+            if included:
+                name = os.path.basename(re.sub(r"\$\(.*\)", "", included.group(1)))
+                settings.update(read_settings(os.path.join(os.path.dirname(path), name)))
+                continue
             match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -131,7 +141,8 @@ def box_text(box):
     return "(%.3f %.3f) (%.3f %.3f)" % box
 
 
-def check_outline(check, design, settings):
+def check_outline(check, design, settings, outline):
+    DIE_BOX, CORE_BOX = OUTLINES[outline]
     units = design["units"]
     die = tuple(value / units for value in design["die"])
     check.report("die", same_box(die, DIE_BOX, units),
@@ -370,6 +381,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "..", "flow", "config.mk"))
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="five")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     arguments = parser.parse_args()
 
@@ -380,7 +392,7 @@ def main():
     design = read_def(arguments.def_file)
 
     check = Check()
-    core = check_outline(check, design, settings)
+    core = check_outline(check, design, settings, arguments.outline)
     check_utilization(check, design, sizes, settings)
     boxes = macro_boxes(design, sizes)
     check_keepouts(check, design, sizes, boxes, settings)

@@ -15,7 +15,7 @@ export SCAN_CHAIN_MAX = 900
 """
 
 
-def run(tmp_path, die, config=CONFIG, sections=("COMPONENTS", "PINS", "NETS")):
+def run(tmp_path, die, config=CONFIG, sections=("COMPONENTS", "PINS", "NETS"), options=()):
     platform = tmp_path / "platform"
     (platform / "lef").mkdir(parents=True)
     (platform / "lef" / "asap7sc7p5t_28_R_1x_test.lef").write_text("")
@@ -30,7 +30,7 @@ def run(tmp_path, die, config=CONFIG, sections=("COMPONENTS", "PINS", "NETS")):
         "ROW ROW_0 asap7sc7p5t 2052 2160 FS DO 6959 BY 1 STEP 54 0 ;",
         "ROW ROW_555 asap7sc7p5t 2052 152010 N DO 6959 BY 1 STEP 54 0 ;",
     ] + ["%s 0 ;\nEND %s" % (section, section) for section in sections] + ["END DESIGN"]) + "\n")
-    return subprocess.run([sys.executable, str(SCRIPT), str(design), "--config", str(settings), "--platform", str(platform)],
+    return subprocess.run([sys.executable, str(SCRIPT), str(design), "--config", str(settings), "--platform", str(platform), *options],
                           capture_output=True, text=True)
 
 
@@ -58,3 +58,17 @@ def test_missing_section_fails(tmp_path):
     result = run(tmp_path, (0, 0, 379885, 154354), sections=("COMPONENTS", "PINS"))
     assert result.returncode != 0
     assert "no NETS section" in result.stderr
+
+
+def test_five_engine_outline_fails_as_eight(tmp_path):
+    result = run(tmp_path, (0, 0, 379885, 154354), options=("--outline", "eight"))
+    assert result.returncode == 1
+    assert "FAIL  die" in result.stdout
+    assert "FAIL  floorplan setting" in result.stdout
+
+
+def test_included_settings_are_read(tmp_path):
+    (tmp_path / "base.mk").write_text(CONFIG)
+    config = "include $(dir $(lastword $(MAKEFILE_LIST)))base.mk\nexport SCAN_CHAIN_MAX = 900\n"
+    result = run(tmp_path, (0, 0, 379885, 154354), config)
+    assert "PASS  floorplan setting" in result.stdout
