@@ -43,6 +43,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export LINK_COLUMN_WIDTH = 12
 export PORT_FENCE_DEPTH = 5
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export RING_PIN_SPAN = 80
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1

@@ -20,3 +20,14 @@ export CORE_AREA = 2.052 2.160 464.346 187.110
 # The column holds the link units of eight engines on a core 23% taller
 # than the five-engine one, so it is 2 um wider to keep about the same fill.
 export LINK_COLUMN_WIDTH = 14
+# The ring pins stand over the 26 um gap between the two middle tile
+# columns, at about 0.17 um apart on M5, because the north macros of tiles 1
+# and 2 take the rest of an 80 um span.
+export RING_PIN_SPAN = 22
+
+# ROUTED REPAIR
+# With via resistance in the flow's extraction, sign-off read hold at FF
+# within 0.6 ps of the flow on the 300 worst ends of the first layout, so
+# the routed stage keeps 1 ps through a hold uncertainty of 9 ps.
+export ECO_HOLD_SLACK_MARGIN = 1
+export ECO_HOLD_UNCERTAINTY = 9

@@ -3,6 +3,7 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] port_clocks.tcl]
+source [file join [file dirname [info script]] via_resistance.tcl]
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 set corners $::env(CORNERS)
 

@@ -63,9 +63,12 @@ place_along right [bus_ports tunnel_in_] $margin $half
 place_along right [bus_ports tunnel_out_] $half [expr {$die_height - $margin}]
 
 # NORTH EDGE: REGISTER RING
-# The ring node sits in the middle of the north row of tiles.
+# The ring node sits in the middle of the north row of tiles, in the free
+# middle column with an odd count of tile columns and in the gap between the
+# two middle columns with an even count. The ring pins span RING_PIN_SPAN um
+# about the middle, so that every ring port register lies below its pin.
 set middle [expr {$die_width / 2.0}]
-set ring_span 40.0
+set ring_span [expr {$::env(RING_PIN_SPAN) / 2.0}]
 place_along top [bus_ports ring_in_] [expr {$middle - $ring_span}] $middle
 place_along top [bus_ports ring_out_] $middle [expr {$middle + $ring_span}]
 
