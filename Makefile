@@ -437,7 +437,7 @@ model:
 # builds the derivative at 709 ps in folders of its own.
 PART_8E = DESIGN_JSON=design_8e.json FLOW_CONFIG=flow/config_8e.mk BUILD=build/flow_8e \
 	VIEWS=build/views_8e CHECKS=build/checks_8e GRADES=tranas_u3a_8e PART_SUFFIX=_8e \
-	OUTLINE=eight PIN_LIST=tests/cases/pins_8e.txt POWER_LIMIT_MW=160
+	OUTLINE=eight PIN_LIST=tests/cases/pins_8e.txt POWER_LIMIT_MW=160 SIGNOFF_JOBS=3
 
 %-8e:
 	$(MAKE) --no-print-directory $* $(PART_8E)
