@@ -199,7 +199,15 @@ proc unit_of {name} {
 # need, so a register that feeds both a macro and its chain neighbour counts
 # as a macro input.
 set classes {macro port scan bist functional}
-set units {engine0 engine1 engine2 engine3 engine4 shared}
+
+# One unit for each engine of the design, whatever its engine count
+set units {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_engine\\?\[(\d+)\\?\][./]u_link[./]} [$inst getName] -> engine] && "engine$engine" ni $units} {
+    lappend units engine$engine
+  }
+}
+set units [concat [lsort -dictionary $units] shared]
 set cell_class {}
 set cell_unit {}
 set multi_unit 0
