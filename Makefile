@@ -17,6 +17,7 @@ include tools/tools.mk
 # SPEED GRADES
 # One layout is signed off under the configuration of each grade.
 GRADES ?= tranas_u3a_1500mhz tranas_u3a
+ENGINES ?= 5
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SYNTH_DIR = $(BUILD)/synth
@@ -264,7 +265,8 @@ VIEWS_ENV = VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEWS_ODB=$(FINAL_ODB) \
 
 .PHONY: views
 views: $(VIEW_FILES)
-	$(OWN_CHECK) views -- python3 scripts/check_views.py --def $(FINAL_RESULTS)/6_final.def --lef $(VIEWS)/$(DESIGN_NAME).lef \
+	$(OWN_CHECK) views$(PART_SUFFIX) -- python3 scripts/check_views.py --engines $(ENGINES) \
+		--def $(FINAL_RESULTS)/6_final.def --lef $(VIEWS)/$(DESIGN_NAME).lef \
 		--liberty $(VIEWS)/$(DESIGN_NAME)_slow.lib --liberty $(VIEWS)/$(DESIGN_NAME)_fast.lib $(VIEW_FILES)
 
 $(VIEW_FILES) &: $(FINAL_RESULTS)/6_final.gds flow/views.tcl flow/views_mode.tcl $(wildcard constraints/*.sdc)
@@ -437,7 +439,7 @@ model:
 # builds the derivative at 709 ps in folders of its own.
 PART_8E = DESIGN_JSON=design_8e.json FLOW_CONFIG=flow/config_8e.mk BUILD=build/flow_8e \
 	VIEWS=build/views_8e CHECKS=build/checks_8e GRADES=tranas_u3a_8e PART_SUFFIX=_8e \
-	OUTLINE=eight PIN_LIST=tests/cases/pins_8e.txt POWER_LIMIT_MW=160 SIGNOFF_JOBS=3
+	OUTLINE=eight PIN_LIST=tests/cases/pins_8e.txt POWER_LIMIT_MW=160 SIGNOFF_JOBS=3 ENGINES=8
 
 %-8e:
 	$(MAKE) --no-print-directory $* $(PART_8E)

@@ -22,10 +22,14 @@ NO_ARC_REASONS = [
     ("test_mode", "held at 0 by case analysis in func mode"),
     ("hub_in_sop", "never read, because framing follows the header's length field"),
     ("tunnel_in_bytes*", "never read, because framing follows the header's length field"),
-    ("tunnel_out_credit[5]", "credit bit of path 5, which has no engine in the five-engine build"),
-    ("tunnel_out_credit[6]", "credit bit of path 6, which has no engine in the five-engine build"),
-    ("tunnel_out_credit[7]", "credit bit of path 7, which has no engine in the five-engine build"),
 ]
+PATHS = 8
+
+
+def no_arc_reasons(engines):
+    unread = [("tunnel_out_credit[%d]" % path, "credit bit of path %d, which has no engine in a build of %d" % (path, engines))
+              for path in range(engines, PATHS)]
+    return NO_ARC_REASONS + unread
 
 
 class ViewError(Exception):
@@ -219,6 +223,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--lef", required=True, help="abstract LEF")
     parser.add_argument("--liberty", action="append", required=True, help="timing view of one corner")
+    parser.add_argument("--engines", type=int, default=5, help="engine count of the build")
     parser.add_argument("views", nargs="*", help="other view files, which must not be empty")
     arguments = parser.parse_args()
 
@@ -259,9 +264,10 @@ def main():
                  "%d pins of %d ports; %s" % (len(lef_pins), len(ports), "; ".join(problems[:3]) or "each on its DEF edge"))
 
     # TIMING ARCS
+    reasons = no_arc_reasons(arguments.engines)
     excused = {}
     for name in ports:
-        for pattern, reason in NO_ARC_REASONS:
+        for pattern, reason in reasons:
             if matches(name, pattern):
                 excused[name] = pattern
                 break
@@ -274,9 +280,9 @@ def main():
                      "%s: %d arcs, %d of %d ports with arcs, %d with a stated reason; %s" % (
                          path, arcs, len(ports) - len(without), len(ports), len(without) - len(missing),
                          ", ".join(missing[:4]) + (" and more" if len(missing) > 4 else "") if missing else "no other port without one"))
-    stale = [pattern for pattern, _ in NO_ARC_REASONS if pattern not in used]
+    stale = [pattern for pattern, _ in reasons if pattern not in used]
     check.report("stated reasons", not stale,
-                 "%d rows; %s" % (len(NO_ARC_REASONS), ("no port needs " + ", ".join(stale)) if stale else "each excuses a port"))
+                 "%d rows; %s" % (len(reasons), ("no port needs " + ", ".join(stale)) if stale else "each excuses a port"))
 
     # OTHER VIEWS
     check.report("views present", not empty,

@@ -74,7 +74,7 @@ def write_liberty(path, ports):
     path.write_text("\n".join(lines) + "\n")
 
 
-def run(tmp_path, ports=PORTS, lef_ports=None, lef_width=WIDTH, liberty_ports=None, skip=()):
+def run(tmp_path, ports=PORTS, lef_ports=None, lef_width=WIDTH, liberty_ports=None, skip=(), options=()):
     files = {"def": tmp_path / "block.def", "lef": tmp_path / "block.lef", "liberty": tmp_path / "block.lib",
              "netlist": tmp_path / "block.v"}
     write_def(files["def"], ports)
@@ -84,7 +84,7 @@ def run(tmp_path, ports=PORTS, lef_ports=None, lef_width=WIDTH, liberty_ports=No
     for name in skip:
         files[name].unlink()
     command = [sys.executable, str(SCRIPT), "--def", str(files["def"]), "--lef", str(files["lef"]),
-               "--liberty", str(files["liberty"]), "--liberty", str(files["liberty"]), str(files["netlist"])]
+               "--liberty", str(files["liberty"]), "--liberty", str(files["liberty"]), *options, str(files["netlist"])]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -133,3 +133,17 @@ def test_missing_liberty_fails(tmp_path):
     result = run(tmp_path, skip=("liberty",))
     assert result.returncode == 1
     assert "check_views: FAIL" in result.stdout
+
+
+def test_eight_engines_need_every_credit_bit(tmp_path):
+    result = run(tmp_path, options=("--engines", "8"))
+    assert result.returncode == 1
+    assert "tunnel_out_credit[5]" in result.stdout
+    assert "check_views: FAIL" in result.stdout
+
+
+def test_eight_engines_with_timed_credit_bits_pass(tmp_path):
+    timed = [(name, side, arc or name.startswith("tunnel_out_credit")) for name, side, arc in PORTS]
+    result = run(tmp_path, liberty_ports=timed, options=("--engines", "8"))
+    assert result.returncode == 0, result.stdout
+    assert "check_views: PASS" in result.stdout
