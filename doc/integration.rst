@@ -15,6 +15,48 @@ layout figures below come from the flow reports of the layout that ``make
 signoff`` built and signed off (run closure_signoff), and each names the
 report it was read from.
 
+Eight-engine derivative
+-----------------------
+
+The derivative is a second hard block from the same RTL, with eight engines
+and all 48 SRAM macros, hardened at ENGINES = 8, SCAN_CHAINS = 60 and
+RING_NODE = 1, for the 1.41 GHz grade alone (709 ps). It has the port names,
+the pin sides, the budgets, the register map and the behaviour of the
+five-engine block. For integration this means:
+
+* Every hub adapter ID and every tunnel path has an engine, so
+  ``tunnel_out_credit[7:5]`` are read and ``hub_out_adapter`` takes all eight
+  values. The ID register reads ``0x55330008``.
+* The scan ports are 60 bits wide, one chain each, and the chains are at most
+  1,000 flops long (856 on the first layouts, 240 on the ring chain in bit 59).
+* The outline follows the derivative's own synthesis. The die is 466.393 x
+  189.184 um, and the core runs from (2.052, 2.160) to (464.346, 187.110) um,
+  with the margins of the five-engine block.
+* ``make views-8e`` writes its views into ``build/views_8e/`` under the same
+  file names, with constraints named ``tranas_u3a_8e_*.sdc``.
+
+The pins keep the five-engine order and are spread over the taller and
+wider edges as follows (read from the placed DEF of the first layout).
+
+====== ===== ================================= ================== =====
+edge   pins  ports                             span (um)          layer
+====== ===== ================================= ================== =====
+west   141   ``hub_out_*``                     y 4.0 to 94.6      M4
+west   141   ``hub_in_*``                      y 94.6 to 185.2    M4
+east   144   ``tunnel_in_*``                   y 4.0 to 94.6      M4
+east   144   ``tunnel_out_*``                  y 94.6 to 185.2    M4
+north  65    ``ring_in_*``                     x 193.2 to 233.2   M5
+north  65    ``ring_out_*``                    x 233.2 to 273.2   M5
+south  6     clocks, resets, ``scan_en``,      x 227.2 to 239.2   M5
+             ``test_mode``
+south  60    scan chains 0 to 29               x 4.0 to 223.2     M5
+south  60    scan chains 30 to 59              x 243.2 to 462.4   M5
+====== ===== ================================= ================== =====
+
+The grid is that of the five-engine block, with straps at the same widths,
+pitches and offsets over the wider die. Its figures below are those of the
+five-engine block unless the derivative is named.
+
 Release 1.4
 -----------
 
@@ -160,14 +202,14 @@ Power grid
 ----------
 
 The block's supply pins are its M9 straps. They run north and south over the
-whole die height and end on the north and south edges, 35 for each net, and
-the chip's grid must meet them. The other layers of the grid are internal and
-lie under the obstruction.
+whole die height and end on the north and south edges, 70 for VDD and 69 for
+VSS (86 and 85 on the derivative), and the chip's grid must meet them. The
+other layers of the grid are internal and lie under the obstruction.
 
 ====== ============ ======== ========== ======== ================================
 layer  role         width    pitch      offset   extent
 ====== ============ ======== ========== ======== ================================
-M9     VDD and VSS  1.6 um   10.8 um    2.7 um   whole die height, VSS 5.4 um
+M9     VDD and VSS  0.4 um   5.4 um     2.7 um   whole die height, VSS 2.7 um
        pins                  per net             east of each VDD
 M8     internal     1.6 um   5.4 um     1.35 um  east and west over each macro,
                              per net             VSS 2.7 um north of each VDD
@@ -177,9 +219,9 @@ M1, M2 rails        0.018 um row pitch           along the cell rows
 
 Offsets are as the grid script gives them, with VDD first. The M9 offset is
 measured from the core's west edge to the centre of the first VDD strap, so
-the VDD straps are centred at x = 4.752 + 10.8k um and the VSS straps at
-x = 10.152 + 10.8k um (k = 0 to 34). The VDD and VSS pins of the abstract also
-hold eight short M9 pieces 0.4 um wide inside the outline.
+the VDD straps are centred at x = 4.752 + 5.4k um and the VSS straps at
+x = 7.452 + 5.4k um, as read from the routed DEFs of release 1.4 and of the
+derivative.
 
 Clocks and port budgets
 -----------------------

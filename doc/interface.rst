@@ -1,21 +1,26 @@
 Tranas-U3A interface
 ====================
 
-Tranas-U3A connects up to eight USB3 links (ENGINES, five in this build) from the dock's internal hub to the USB4
-transport layer. Each link belongs to one adapter engine. This note gives what
+Tranas-U3A connects up to eight USB3 links (ENGINES) from the dock's internal hub to the USB4
+transport layer. It is built with five engines, and as a derivative with eight. Each link belongs to one adapter engine. This note gives what
 is seen at the ports and through the registers, with every number that a
 testbench needs. Sizes and budgets are derived in the plan.
 
 Parameters
 ----------
 
-============ ======= ======================================================
-name         default meaning
-============ ======= ======================================================
-ENGINES      5       adapter engines, 5 to 8
-SCAN_CHAINS  42      scan chains (width of ``scan_in`` and ``scan_out``)
-RING_NODE    1       this block's node ID on the register ring
-============ ======= ======================================================
+============ ======= ========== ===========================================
+name         five    eight      meaning
+             engines engines
+============ ======= ========== ===========================================
+ENGINES      5       8          adapter engines, 5 to 8
+SCAN_CHAINS  42      60         scan chains (width of ``scan_in`` and
+                                ``scan_out``)
+RING_NODE    1       1          this block's node ID on the register ring
+============ ======= ========== ===========================================
+
+Each part takes its defaults from a package of its own (``u3a_size``), and
+every other figure of this note holds for both.
 
 Ports
 -----

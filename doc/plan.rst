@@ -340,6 +340,260 @@ The release layout of commit 1504f6d signs off at +31.1 ps of setup at
 at 667 ps, the header bound into the tunnel arbiter, still carries one hold
 cell that the global-route stage put in and routing made unneeded.
 
+Eight-engine derivative
+-----------------------
+
+The derivative is the planned size of the requirements: eight engines and
+all 48 macros, with the same function, the same port names and the same pin
+sides, at 709 ps. It is a second configuration of the same RTL, built and
+signed off beside the five-engine part (``tranas_u3a_8e``). Its limits are
+those of ``tranas_u3a`` less the die area, which follows from its own
+synthesis.
+
+Configuration
+~~~~~~~~~~~~~
+
+The top takes its defaults for ``ENGINES`` and ``SCAN_CHAINS`` from the
+package ``u3a_size``. The five-engine description lists ``rtl/u3a_size.sv``
+(5 and 42), and the derivative's description lists ``rtl/u3a_size_8e.sv``
+(8 and 60) in its place. No tool and no testbench overrides a parameter, so
+the same RTL files, the locked testbench and the sign-off command build each
+part from its own description, and synthesis of the five-engine part gives
+the netlist of release 1.4 unchanged. The testbench reads the engine count
+from the ID register and drives its scan inputs with 42 bits, which the
+derivative's wider scan ports extend with zeros.
+
+Every make target has a twin with the suffix ``-8e`` that builds the
+derivative from ``design_8e.json`` and ``flow/config_8e.mk`` in
+``build/flow_8e``. The flow settings are those of the five-engine part, at
+709 ps, with the derivative's outline and a wider link column.
+
+Testbench at eight engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench ran at eight engines before any layout
+(``signoff run --only lock,design,bench``, 77 s). Every run ends in BENCH
+PASS, and sign-off then holds the figures to the goals of the limits.
+
+================================== ============ =============== ===========
+figure                             limit        five engines    eight
+================================== ============ =============== ===========
+rate at 1,024 bytes (workload)     20 Gb/s      20.00           20.00
+rate with credits 1.2 us late      20 Gb/s      20.00           19.99
+header latency, free tunnel_out    9 cycles     7               7
+LGOOD latency                      7 cycles     4               4
+header latency under load          31 cycles    19              23
+BIST of all macros                 50,000       5,670           5,924
+rate at 64, 256 and 512 bytes      reported     17.92, 20.00,   11.28,
+                                                20.00           17.85,
+                                                                20.00
+================================== ============ =============== ===========
+
+The credit_delay figure misses by 0.01 Gb/s on engine 0 alone, hub to
+tunnel (19.992 Gb/s, every other engine and direction 20.000 to 20.004). We
+traced it cycle by cycle in a copy of the testbench with longer runs and
+printouts. Nothing holds the engine back: it holds 17 path credits at every
+data grant, the hub never waits for a header credit, and hub_in_ready stays
+high. Engine 0's latency takes one of two values 14 cycles apart, depending
+on whether its last TLP lands just behind another engine's TLP, and the
+pattern repeats every 7 packets. The testbench fits its rate over packets 6
+to 23, which start on two fast packets and end on two slow ones. Over 48
+packets the same run gives 20.00, over 96 packets 20.001 Gb/s, and offered
+at 20.9 Gb/s the engine carries 20.90 Gb/s. Tunnel_out saturates at
+20.93 Gb/s an engine, which is the 95.6% load of the bus table. The miss is
+therefore the measurement of a load offered at exactly the limit, with one
+TLP slot of jitter at 95.6% load, and not a shortfall of the design. The
+testbench's least-squares fit over the window gives 19.992 Gb/s, and the same
+14-cycle pattern timed from the first packet to the last would give
+19.97 Gb/s. No RTL
+change would remove it, since any other arbitration only moves the slow
+phase to another engine. The locked testbench judges the figure as it
+stands, so it stands as a listed miss (design review, D1).
+
+At 64 and 256 bytes the rates fall. By the beat counts of the table of rates
+by size, eight engines load the hub bus to 110.8% at 256 bytes and to 99.7%
+at 512, and the tunnel bus to 99.7% at 256, so the hub bus binds below
+512 bytes. At 256 bytes the bound is 20 / 1.108 = 18.05 Gb/s against the
+17.85 measured.
+
+Synthesis
+~~~~~~~~~
+
+================================ ============ ============ ==============
+figure                           trial (old   five         eight
+                                 RTL, 8)      engines      engines
+================================ ============ ============ ==============
+cells, macros included           142,594      90,026       137,440
+registers                        54,834       32,975       49,724
+standard-cell area               26,480 um2   16,258 um2   24,752 um2
+================================ ============ ============ ==============
+
+The five-engine figures are those of release 1.4 at 667 ps and the
+derivative's at 709 ps (same RTL). An engine adds about 15,800 cells and
+5,600 registers, so the shared logic is about 11,000 cells. By the register
+record of synthesis, an engine holds 3,648 registers in the receive path
+(ingress queue and TLP list), 595 in the transmit path, 259 in its link
+unit, 161 in its BIST controller and 832 in its six SRAM wrappers. The
+shared part holds 3,874 in the tunnel interface, 1,029 in the hub
+interface, 491 in the register file and 319 in the ring node and crossing.
+
+Outline
+~~~~~~~
+
+The outline follows the area derivation of the five-engine part.
+
+================================= =========== ============ ==============
+item                              count       um2          source
+================================= =========== ============ ==============
+fakeram_256x64, 16.72 x 42.0 um   32          22,472       LEF
+fakeram7_128x64, 16.72 x 21.6 um  16          5,778        LEF
+macros                            48          28,250       LEF
+standard cells                    137,392     24,752       synthesis
+================================= =========== ============ ==============
+
+At 62% the core is (24,752 + 28,250) / 0.62 = 85,488 um2. At 2.5:1 that is
+462.30 x 184.92 um, which snaps to 8,561 sites and 685 rows, a core of
+462.294 x 184.950 um (85,501 um2, 2.50:1). With the five-engine part's core
+corner at (2.052, 2.160) um and its margins, the die is 466.393 x 189.184 um
+(88,233.9 um2), given to the floorplan by coordinates. The macros take 33% of
+the core.
+
+Arrangement
+~~~~~~~~~~~
+
+::
+
+                                north: ring pins
+   +------+--------+--------+------+--------+--------+--------+
+   | link | tile 0 | tile 1 | ring | tile 2 | tile 3 |        |
+   | col. |        |        | node |        |        |        |
+   |      +--------+--------+------+--------+--------+ tunnel |
+   |hub_if|  spine: hub-in and tunnel-in broadcasts,  |  _if   |
+   |      |  hub-out and tunnel-out gathers           |        |
+   |      +--------+--------+------+--------+--------+        |
+   |      | tile 4 | tile 5 |      | tile 6 | tile 7 |        |
+   +------+--------+--------+------+--------+--------+--------+
+   west: hub pins                             east: tunnel pins
+
+* The macro script places the tiles by engine number, engines 0 to 3 in the
+  north row and 4 to 7 in the south row, each tile as in the five-engine
+  part, 82.9 um wide and 63.87 um tall (42.0 + 0.27 + 21.6 um, the header
+  pair one row clear of the data pair).
+* Four tile columns take 331.5 um of the 462.3 um. Of the 130.8 um left, two
+  fifths (52.3 um) go to the west column, one fifth (26.2 um) to the gap
+  between tile columns 1 and 2 below the ring pins, and two fifths to the
+  east column.
+* Two tile rows take 127.7 um of the 184.95 um, which leaves a spine of
+  57.2 um at mid-height, against 22.7 um in the five-engine part.
+* The ring pins stand over the 26.2 um gap between tile columns 1 and 2, in
+  22 um about the middle of the north edge (0.17 um apart on M5, 3.5 tracks),
+  so that every ring port register lies below its pin. With the five-engine
+  span of 80 um, two thirds of the ring pins stood over the north macros of
+  tiles 1 and 2, up to 34 um from their registers in the gap (design review,
+  D6).
+* Every register of the eight link units (2,072) is fenced into a link
+  column along the west edge together with the hub port registers, 14 um
+  wide against 12 um, because the column is 23% taller and holds 60% more
+  registers. The other port registers are fenced in 5 um strips as before
+  (619).
+
+The first placement met 709 ps by +11.6 ps after its repair, and the fill of
+the rows outside the macros was 55.8%. About three quarters of each engine's
+register area lies outside its tile, as in the five-engine part.
+
+Header bound and acknowledge loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The header bound crosses the core from a tile to the tunnel arbiter in one
+cycle. The farthest tile's registers now lie about 410 um from the east
+edge, against 325 um. We measured the wire cost on the routed layouts with
+``scripts/wire_delay.tcl``: on each path of a class it sums net delays and
+repeaters as wire, and divides the wire by the register distance over paths
+whose registers lie more than 50 um apart (slow corner, the flow's extracted
+parasitics, 709 ps). The parasitics of 1.4 and of the derivative's trial1
+have no via resistance, those of the derivative's release layout (trial3)
+have it (Hold and sign-off below).
+
+=========================== ================= ================= =================
+class                       1.4 at 709 ps     derivative,       derivative,
+                                              trial1            trial3
+=========================== ================= ================= =================
+header bound                127 ps / 100 um,  121 ps / 100 um,  90 ps / 100 um,
+                            +67.4 ps          +32.8 ps          +33.0 ps
+acknowledge loop, link to   111 ps / 100 um,  97 ps / 100 um,   88 ps / 100 um,
+hub_if                      +89.6 ps          +24.1 ps          +42.6 ps
+acknowledge loop, hub_if    166 ps / 100 um,  196 ps / 100 um,  185 ps / 100 um,
+to link                     +77.1 ps          +32.1 ps          +38.0 ps
+=========================== ================= ================= =================
+
+At 90 to 120 ps per 100 um, the 85 um that the longer axis adds cost about
+80 to 100 ps of wire on a straight route. The figure counts the local wiring at
+both ends too, so it is about twice the 61 ps per 100 um of a buffered route
+across the core that the Latency section takes, and a straight 410 um
+crossing can take most of a cycle. The header bound, the verdict broadcast,
+the grants to the tiles and the gathers from them all cross the core, and
+sign-off times every one of them at SS. The worst header bound path keeps
++33 ps because the placer pulls each engine's TLP credit registers toward
+the arbiter, so the long haul runs from the TLP list to those registers in
+the cycle before. The acknowledge loop does not lengthen with the axis,
+since every link unit stays in the west column whatever its tile. It
+lengthens with the height instead: the column is 185 um tall, so a link
+register can lie 90 um from the hub pins at mid-height, which took its worst
+slack from +89.6 ps to +24.1 ps on trial1 and +38.0 ps on trial3.
+
+Hold and sign-off
+~~~~~~~~~~~~~~~~~
+
+Release 1.4 kept 3 ps of hold margin in the routed stage, because sign-off
+read hold at FF up to 2.2 ps below the flow. On the derivative's trial1 we
+timed sign-off's 300 worst hold ends again in sessions of our own
+(``scripts/hold_compare.tcl``). With the flow's parasitics sign-off read up
+to 5.4 ps lower (1.0 ps on average), and with sign-off's own parasitics the
+two agreed within 0.6 ps, with the kit's Liberty or with sign-off's. The
+cause was the flow's extraction, which took the via resistance of each cut
+layer from the technology LEF, where it is zero, while sign-off gives the
+cut layers the kit's figures. The gap grows with the tree, because the
+clock reaches the two registers of a hold path through via stacks of
+different depth. The flow now sets the platform's via figures on the cut
+layers before each extraction of the routed stage and the final report, and
+the derivative's routed stage keeps 1 ps of margin, above the 0.6 ps that
+remains. The five-engine part keeps 3 ps until its next layout is signed off
+with the new extraction.
+
+1,117 of the derivative's 1,772 hold cells sit on port paths, 939 of them on
+the port registers of the two interfaces (run derivative_8e). We did not
+clock the input registers ahead of the mean arrival. Sign-off holds every
+register on a port path within 5% of the period of the mean at each corner
+(35.5 ps), and the routed stage already keeps them within 25 ps of it, so an
+input register could move at most about 10 ps ahead. A hub-in register
+needed about 40 ps over the reference on 1.4, so the move would save about a
+quarter of its hold delay and put every port register at the edge of the
+window at both corners.
+
+Bus load, BIST, scan and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Bus load at eight engines with maximum packets: 94.2% of hub_in and
+  hub_out, 95.6% of tunnel_in and tunnel_out (Bus load and throughput).
+* BIST runs on all 48 macros in parallel, in the same March C- with two
+  backgrounds, so its length is that of one 256-deep macro. Start to last
+  result read took 5,924 cycles (``+test=bist``), 254 more than at five
+  engines for three more result reads.
+* Scan: 49,724 flops, 240 of them on ring_clk. ceil(49,484 / 900) = 55 core
+  chains would do, and ``SCAN_CHAINS`` = 60 gives 59 core chains of at most
+  839 flops at placement (856 after the chains are cut again after the tree)
+  and one ring chain of 240.
+* Power: the IR run carries each macro's workload power plus a full access,
+  32 x 4.0 + 16 x 3.9 = 190.4 mW of full accesses in all (Power and IR), so
+  about 32 x 5.0 + 16 x 4.05 = 224.8 mW for the macros (estimate). The
+  workload power target is the project's own five-engine one of 100 mW,
+  which ``scripts/power_groups.py`` holds the routed layout to, scaled by
+  8/5 to 160 mW. It is not a limit of the specification.
+* Counts that the five-engine sections give for five engines are eight here:
+  the BIST select registers that the bist mode sets by case analysis, the
+  BIST clock gates, and 48 macro clock gates and capture gates. The
+  constraints and the flow scripts find them by query.
+
 RTL freeze
 ----------
 
