@@ -1035,6 +1035,189 @@ The faults found:
      - latency and flow at 667 ps (fn1500 bench run), sign-off slack.
      - fixed
 
+Release 2.0 review: the eight-engine derivative
+-----------------------------------------------
+
+The derivative's plan (plan, Eight-engine derivative) was reviewed with only
+the requirements, the specification, the plan and the integration notes, by
+working six cases through it at eight engines and 709 ps. These cases held
+on the plan's own figures:
+
+* Eight engines at 1,024 bytes with credits 1.2 us late. 17 credits in
+  409.6 ns are 41.5 a microsecond, so 49.8 are in flight and 14 stay for a
+  data TLP of 4, and the engine holds 17 at every data grant. The receive
+  slots cover 2,311 cycles a credit turn, and the ingress bound of 16 beats
+  is per engine. Tunnel_out saturates at 20.93 Gb/s an engine.
+* A header at the loaded bound with all eight engines contending: 7 + 17 + 7
+  = 31 cycles by the specification, 30 by the plan's own pipeline (D2).
+* A lost and resent LGOOD on the engine farthest from the west edge. The
+  LGOOD of the resent copy is made in the link column in 4 of 7 cycles,
+  whatever the tile, and the column's 2,072 registers fit its 185 um height.
+* BIST of 48 macros started while a ring write arrives. The register map
+  fits eight engines (HOPID up to 0x05C, BIST_RESULT up to 0x09C, ERRORS up
+  to 0x0DC), the refusal and second-request rules define every order, and
+  5,924 cycles stay far below 50,000.
+* Scan shift and capture after a mode change on every chain. 49,484 core
+  flops on 59 chains are at most 856 a chain after the cut by leaf and gate,
+  so a shift takes 8.56 us.
+* The outline: 53,002 / 0.62 = 85,487 um2, 8,561 sites by 685 rows, a die of
+  466.393 x 189.184 um, and four tile columns with 130.8 um left.
+
+D1 was found by the locked testbench at eight engines before the review.
+The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 27 22 11
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D1
+     - The credit_delay run at eight engines gives 19.99 Gb/s against the
+       goal of 20.0, on engine 0 hub to tunnel (19.992). Nothing holds the
+       engine back. At 95.6% tunnel_out load its last TLP lands behind
+       another engine's TLP in a pattern that repeats every 7 packets, and
+       the testbench's window over packets 6 to 23 starts fast and ends
+       slow. 48 packets give 20.00 and capacity is 20.93 Gb/s an engine.
+     - medium
+     - None in the RTL, since any other arbitration moves the slow phase to
+       another engine. The plan states the cause, and the goal stands in
+       ``signoff/pending`` with its figure, since the locked testbench
+       judges the design as it stands.
+     - credit_delay at eight engines, and a copy of the testbench run over
+       48 and 96 packets and offered at 20.5 and 20.9 Gb/s.
+     - miss, listed
+   * - D2
+     - The plan's testbench table gave the loaded limit as 16 + 7 beats,
+       the specification 17 + 7 (31 cycles). By the plan's own header
+       pipeline the TLP in progress is decided in cycle 2 at the latest and
+       costs at most 16 more cycles, so the bound is 30 and the fallback
+       stage of G4 would give 31, within the limit.
+     - medium
+     - The plan states the specification's limit of 31 cycles, which the
+       testbench checks. The bound of 30 is not made the specification's,
+       and G4's fallback stays unused.
+     - latency and workload at eight engines (23 cycles loaded).
+     - fixed
+   * - D3
+     - The plan's request rule leaves at least two idle cycles between two
+       TLPs of one engine when no other engine is eligible, which the
+       specification's statement that TLPs follow with no idle cycle does
+       not say. At 95.6% load other engines fill the gap.
+     - low
+     - None. The specification's rule holds across engines, and the rate
+       runs do not depend on a single engine's gap.
+     - workload and credit_delay at eight engines.
+     - open
+   * - D4
+     - The plan said every run passes and also that credit_delay misses.
+     - medium
+     - Every run ends in BENCH PASS, and sign-off holds the printed figures
+       to the goals. The plan now says so and gives the fit that the
+       testbench uses (19.992 by the fit, 19.97 first to last).
+     - sign-off bench and goals.
+     - fixed
+   * - D5
+     - The Latency section's 0.61 ps per um for a buffered route gives
+       229 ps across the core, while the derivative's routed layout gives
+       121 to 127 ps per 100 um of register distance, so a straight
+       crossing of 410 um can take most of a cycle. The verdict broadcast,
+       the grants and the gathers from tiles 0, 3, 4 and 7 had no figure.
+     - medium
+     - The plan states the measured figure and what it counts. Sign-off
+       times every crossing at SS, and the derivative's worst setup path
+       is not a crossing of the core.
+     - ``scripts/wire_delay.tcl`` on the routed layouts of 1.4 and of the
+       derivative, sign-off slack.
+     - fixed
+   * - D6
+     - With the five-engine span of 80 um, the ring pins stood over the
+       north macros of tiles 1 and 2 between x 193.5 and 272.9 um, while
+       the ring port registers could only sit in the 26 um gap between
+       them, up to 34 um from their pins.
+     - medium
+     - The derivative's ring pins span 22 um over the gap
+       (``RING_PIN_SPAN``), 0.17 um apart on M5, from x 222.3 to 244.1 um,
+       and the ring port registers lie between x 231.7 and 241.2 um.
+     - placed and routed layout of the derivative, pin list of its first
+       layout (``tests/cases/pins_8e.txt``), floorplan check.
+     - fixed
+   * - D7
+     - The plan did not say which scan bit carries the ring chain at 60
+       chains, or that the scan shift simulation covers all 60.
+     - medium
+     - The constraints take the highest scan bit as the ring chain by
+       query, so bit 59 at eight engines. The scan shift simulation runs
+       every chain of the routed netlist.
+     - scan shift check of the derivative in CI (60 chains).
+     - fixed
+   * - D8
+     - The plan gave 190.4 mW as the macros' IR power. The IR run carries
+       each macro's workload power plus a full access, about 224.8 mW.
+     - medium
+     - The plan gives both figures and the rule.
+     - sign-off ir with the per-instance macro power check.
+     - fixed
+   * - D9
+     - The plan gave no IR figure for the derivative. Scaled from the
+       five-engine figures the drop is 2.1% to 2.8% of 3% (estimate).
+     - medium
+     - The whole sign-off run of the derivative measures it.
+     - sign-off ir of the derivative.
+     - see the run record
+   * - D10
+     - The power target of 160 mW was called a five-engine limit scaled by
+       8/5, while the limits hold no power figure.
+     - low
+     - The plan calls it the project's own target, held by
+       ``scripts/power_groups.py``.
+     - power groups of the derivative.
+     - fixed
+   * - D11
+     - The plan put the 100% bus thresholds at about 150 and 300 bytes. By
+       its beat counts the hub bus is at 110.8% at 256 bytes and binds below
+       512, and the tunnel bus is at 99.7% at 256.
+     - low
+     - Corrected, with the hub bound at 256 bytes (18.05 Gb/s against
+       17.85 measured).
+     - sizes at eight engines.
+     - fixed
+   * - D12
+     - The register record gave 832 registers for each pair of SRAM
+       wrappers, which does not add up to 49,724.
+     - low
+     - 832 for the six wrappers of an engine.
+     - register record of synthesis.
+     - fixed
+   * - D13
+     - The spine figure used 63.87 um a tile without saying so, against the
+       63.6 um of the five-engine plan.
+     - low
+     - The plan gives the tile as 42.0 + 0.27 + 21.6 um, the header pair one
+       row clear of the data pair.
+     - floorplan check of the derivative.
+     - fixed
+   * - D14
+     - The five-engine sections count five BIST select registers, BIST
+       gates and 30 macro and capture gates.
+     - low
+     - The derivative section gives eight and 48, and notes that the
+       constraints and scripts find them by query.
+     - sign-off sdc and constrained of the derivative.
+     - fixed
+   * - D15
+     - The integration notes gave the M9 straps of release 1.1 (1.6 um at
+       10.8 um, 35 a net), not those of the grid since 1.2.
+     - low
+     - The table gives 0.4 um at 5.4 um a net, read from the routed DEFs
+       of 1.4 (70 and 69 straps) and of the derivative (86 and 85).
+     - views check of the abstract against the layout.
+     - fixed
+
 Known gaps in the covering tests
 --------------------------------
 
