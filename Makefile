@@ -30,8 +30,8 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tc
 PLACE_SCRIPTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/place_finish.tcl
 CTS_SCRIPTS = flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_order.tcl flow/clock_report.tcl
 ROUTE_SCRIPTS = flow/global_route_finish.tcl flow/clock_report.tcl flow/congestion_picture.py
-ECO_SCRIPTS = flow/eco.tcl flow/clock_report.tcl flow/port_clocks.tcl flow/via_resistance.tcl
-FINAL_SCRIPTS = flow/final_prepare.tcl flow/final_finish.tcl flow/clock_report.tcl flow/via_resistance.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/clock_report.tcl flow/port_clocks.tcl flow/extract.tcl flow/via_resistance.tcl
+FINAL_SCRIPTS = flow/final_prepare.tcl flow/final_finish.tcl flow/clock_report.tcl flow/extract.tcl flow/via_resistance.tcl
 OPENROAD ?= openroad
 
 # The flow's synthesis step only copies the netlist, and make is told that

@@ -26,8 +26,10 @@ export LINK_COLUMN_WIDTH = 14
 export RING_PIN_SPAN = 22
 
 # ROUTED REPAIR
-# With via resistance in the flow's extraction, sign-off read hold at FF
-# within 0.6 ps of the flow on the 300 worst ends of the first layout, so
-# the routed stage keeps 1 ps through a hold uncertainty of 9 ps.
+# The routed stage and the final report extract the layout from its DEF with
+# via resistance, as sign-off does. With those parasitics, hold at FF read
+# within 0.6 ps of sign-off on its 300 worst ends of the first layout, so the
+# routed stage keeps 1 ps through a hold uncertainty of 9 ps.
+export EXTRACT_FROM_DEF = 1
 export ECO_HOLD_SLACK_MARGIN = 1
 export ECO_HOLD_UNCERTAINTY = 9

@@ -3,7 +3,6 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] port_clocks.tcl]
-source [file join [file dirname [info script]] via_resistance.tcl]
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 set corners $::env(CORNERS)
 
@@ -25,10 +24,20 @@ set gate_tap_slew 75.0
 set setup_floor 10.0
 
 # Extracted parasitics, read for each corner. Read once, they leave the fast
-# corner's hold a few ps off.
+# corner's hold a few ps off. With EXTRACT_FROM_DEF the layout is extracted
+# from its DEF by EXTRACT_EXE with via resistance, as sign-off extracts it,
+# because the router's own extraction leaves vias without resistance and read
+# hold up to 10 ps above sign-off on the eight-engine layout.
+set extract_script [file join [file dirname [info script]] extract.tcl]
 proc extract_for_corners {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  if {[info exists ::env(EXTRACT_FROM_DEF)] && $::env(EXTRACT_FROM_DEF)} {
+    set def [file rootname $spef].def
+    write_def $def
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef {*}$::env(EXTRACT_EXE) $::extract_script >@ stdout 2>@ stderr
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }

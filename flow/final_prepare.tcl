@@ -3,5 +3,3 @@
 # the final report. These are the extraction rules' figures.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-
-source [file join [file dirname [info script]] via_resistance.tcl]
