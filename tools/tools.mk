@@ -14,6 +14,12 @@ SYNTH = $(PIN) $(SYNTH_TOOL) tools/synth.tcl
 PNR_EXE = /usr/local/bin/laypnr
 FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE)
 
+# EXTRACTION
+# laypnr's extract_parasitics ignores the resistance of cut layers: with and
+# without the via figures it wrote the same SPEF of the eight-engine layout.
+# Where EXTRACT_FROM_DEF is set, OpenROAD extracts the routed DEF instead.
+export EXTRACT_EXE = openroad -no_init -threads 1 -exit
+
 # CLOCK TREE
 # CTS_ARGS replaces the flow's own options, so they are repeated here. The
 # tree builder spends skew on timing unless -max_skew bounds it.
