@@ -57,7 +57,7 @@ load_ff = 8
 
 # OUTLINE
 # The die that the derivative's synthesis gives at 62% utilization and 2.5:1
-# (466.393 x 189.184 um)
+# (466.393 x 189.184 um, 88,234.09 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 88234
+max = 88234.1
