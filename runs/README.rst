@@ -7,7 +7,8 @@ and the record of the run gives its cause and outcome. Rows at the GDS stage
 give the flow's own figures after the ECO, and rows at the ECO repair stage
 the flow's figures after the repair that follows the functional ECO of
 release 1.3. From grade_1500 on, the period is 667 ps, and the sign-off rows
-of its trials ran only the slack and electrical checks. A dash marks a figure
+of its trials ran only the slack and electrical checks. The rows of
+derivative_8e are the eight-engine derivative at 709 ps. A dash marks a figure
 that the run did not reach. Area is cells and macros, from synthesis (syn) or
 from the placed design (pl).
 
@@ -53,4 +54,13 @@ grade_1500, trial2 (fails hold)   sign-off     +36.0    0        -0.4     0 shor
 grade_1500, trial3                placement    +11.8    0        -        -         -     33,458 syn
 release_1_4, 1504f6d at 667 ps    sign-off     +31.1    0        +3.1     0 short   0     -
 release_1_4, 1504f6d at 709 ps    sign-off     +57.4    0        +3.1     0 short   0     -
+derivative_8e, synthesis          synthesis    -182     -        -        -         -     52,271 syn
+derivative_8e, trial1             GDS          +0.9     0        +4.9     0 short   0     59,502 pl
+derivative_8e, trial1             sign-off     +18.9    0        +4.2     -         -     -
+derivative_8e, trial2             GDS          +10.1    0        +4.9     0 short   0     59,502 pl
+derivative_8e, trial3             placement    -106.7   -22,020  -        -         -     -
+derivative_8e, trial3             GDS          +13.8    0        +4.0     0 short   0     59,569 pl
+derivative_8e, trial3, b435913    sign-off     +23.0    0        +3.6     0 short   0     59,173 pl
+derivative_8e, trial4             GDS          +21.4    0        +3.8     0 short   0     -
+derivative_8e, trial4             sign-off     +21.8    0        +3.9     0 short   0     -
 ================================= ============ ======== ======== ======== ========= ===== ============

@@ -17,8 +17,11 @@ Most of a tile's registers are the ingress queue (22 beats of 129 bits, about
 2,840 flops) and the 12 SRAM wrappers' input and capture registers. The queue
 depth follows from the review finding on contiguous hub bursts, so it stays.
 
-At eight engines the block is 1.7 times the planned 85,000 cells and beyond
-the 110,000 that sign-off fits on this machine. The cell count scales with the
+At eight engines the block is 1.7 times the planned 85,000 cells. The
+figure of 110,000 cells that sign-off was then taken to fit on this machine
+came from no run. The eight-engine derivative of release 2.0, at 137,440
+cells on later RTL, went through the whole sign-off in 148 minutes with
+three jobs (run derivative_8e). The cell count scales with the
 engine count at about 16,800 cells an engine plus about 8,000 shared, so the
 counts are about 92,000 at five engines and 109,000 at six. Five comes nearest
 85,000, and we set ENGINES = 5 (30 macros). The function of each engine is
