@@ -1167,8 +1167,9 @@ The faults found:
        five-engine figures the drop is 2.1% to 2.8% of 3% (estimate).
      - medium
      - The whole sign-off run of the derivative measures it.
-     - sign-off ir of the derivative.
-     - see the run record
+     - sign-off ir of the derivative: 1.69% on VDD and 1.31% on VSS in the
+       whole run on trial3 (derivative_8e).
+     - passes
    * - D10
      - The power target of 160 mW was called a five-engine limit scaled by
        8/5, while the limits hold no power figure.

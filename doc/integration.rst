@@ -28,7 +28,7 @@ five-engine block. For integration this means:
   ``tunnel_out_credit[7:5]`` are read and ``hub_out_adapter`` takes all eight
   values. The ID register reads ``0x55330008``.
 * The scan ports are 60 bits wide, one chain each, and the chains are at most
-  1,000 flops long (856 on the first layouts, 240 on the ring chain in bit 59).
+  1,000 flops long (845 on the release layout, 240 on the ring chain in bit 59).
 * The outline follows the derivative's own synthesis. The die is 466.393 x
   189.184 um, and the core runs from (2.052, 2.160) to (464.346, 187.110) um,
   with the margins of the five-engine block.

@@ -14,10 +14,12 @@ this note does not repeat it. Here we derive the sizes, budgets, floorplan and
 clocking behind it.
 
 The requirements plan eight engines and accept five to eight. The first
-synthesis at eight engines gave 142,594 cells (run trial_synthesis), beyond
-the 110,000 cells that sign-off fits on this machine. The count scales at
-about 16,800 cells an engine plus 8,000 shared, and five engines come nearest
-the planned 85,000. The function of an engine is unchanged.
+synthesis at eight engines gave 142,594 cells (run trial_synthesis), and
+five engines come nearest the planned 85,000. The eight-engine derivative is
+built beside the five-engine part from the same RTL (Eight-engine
+derivative below). Its whole sign-off run, at 137,440 synthesized and
+163,800 routed cells, took 148 minutes with three jobs on this machine
+(run derivative_8e), so the sizing did not have to go below its range.
 
 A figure that a run has measured names the run: trial_synthesis and
 placement_timing from the runs table, testbench runs by their ``+test`` value,
@@ -455,7 +457,7 @@ At 62% the core is (24,752 + 28,250) / 0.62 = 85,488 um2. At 2.5:1 that is
 462.30 x 184.92 um, which snaps to 8,561 sites and 685 rows, a core of
 462.294 x 184.950 um (85,501 um2, 2.50:1). With the five-engine part's core
 corner at (2.052, 2.160) um and its margins, the die is 466.393 x 189.184 um
-(88,233.9 um2), given to the floorplan by coordinates. The macros take 33% of
+(88,234.1 um2), given to the floorplan by coordinates. The macros take 33% of
 the core.
 
 Arrangement
@@ -509,10 +511,8 @@ cycle. The farthest tile's registers now lie about 410 um from the east
 edge, against 325 um. We measured the wire cost on the routed layouts with
 ``scripts/wire_delay.tcl``: on each path of a class it sums net delays and
 repeaters as wire, and divides the wire by the register distance over paths
-whose registers lie more than 50 um apart (slow corner, the flow's extracted
-parasitics, 709 ps). The parasitics of 1.4 and of the derivative's trial1
-have no via resistance, those of the derivative's release layout (trial3)
-have it (Hold and sign-off below).
+whose registers lie more than 50 um apart (slow corner, the router's own
+extracted parasitics, which have no via resistance, 709 ps).
 
 =========================== ================= ================= =================
 class                       1.4 at 709 ps     derivative,       derivative,
@@ -550,15 +550,21 @@ timed sign-off's 300 worst hold ends again in sessions of our own
 (``scripts/hold_compare.tcl``). With the flow's parasitics sign-off read up
 to 5.4 ps lower (1.0 ps on average), and with sign-off's own parasitics the
 two agreed within 0.6 ps, with the kit's Liberty or with sign-off's. The
-cause was the flow's extraction, which took the via resistance of each cut
-layer from the technology LEF, where it is zero, while sign-off gives the
-cut layers the kit's figures. The gap grows with the tree, because the
-clock reaches the two registers of a hold path through via stacks of
-different depth. The flow now sets the platform's via figures on the cut
-layers before each extraction of the routed stage and the final report, and
-the derivative's routed stage keeps 1 ps of margin, above the 0.6 ps that
-remains. The five-engine part keeps 3 ps until its next layout is signed off
-with the new extraction.
+difference therefore lies in the parasitics. Sign-off extracts the DEF in
+OpenROAD after it gives the cut layers the kit's via resistance, while the
+router's own extraction ignores the resistance of cut layers: with and
+without the via figures it wrote the same SPEF of the trial3 layout. On that
+layout, OpenROAD's parasitics without via resistance moved hold by up to
+8.6 ps against those with it, and the router's by up to 9.9 ps, on the same
+300 ends. The gap grows with the tree, because the clock reaches the two
+registers of a hold path through via stacks of different depth.
+
+The derivative's routed stage and final report therefore extract the routed
+DEF in OpenROAD with the via figures (``EXTRACT_FROM_DEF``), and the routed
+stage keeps 1 ps of hold margin above the 0.6 ps that the two timers leave
+between them. The five-engine part keeps the router's extraction and its
+3 ps, with which its layout stays that of release 1.4 byte for byte. Its
+sign-off read hold no more than 2.2 ps below the flow.
 
 1,117 of the derivative's 1,772 hold cells sit on port paths, 939 of them on
 the port registers of the two interfaces (run derivative_8e). We did not
@@ -569,6 +575,20 @@ input register could move at most about 10 ps ahead. A hub-in register
 needed about 40 ps over the reference on 1.4, so the move would save about a
 quarter of its hold delay and put every port register at the edge of the
 window at both corners.
+
+Sign-off at this size
+~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run of the derivative (run derivative_8e, trial3 at
+163,800 placed cells) took 148 minutes with 3 jobs, inside a ``make
+signoff-8e`` of 166 minutes. Its largest process held 23.1 GB, and the
+machine's used memory peaked at 40.1 GB with a CI run and a timing check
+beside it, so the derivative runs with 3 jobs (``SIGNOFF_JOBS``) and alone.
+The clocks check took about 90 minutes of it, one mode after the other, and
+``patience = 6`` left every check within its time-out. Every check but the
+goals passed there: setup +23.0 ps at SS, hold +3.6 ps at FF, IR 1.69% and
+1.31%, DRC, LVS, 24 gate-level runs on the routed netlist, coverage and
+mutants.
 
 Bus load, BIST, scan and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -581,8 +601,9 @@ Bus load, BIST, scan and power
   engines for three more result reads.
 * Scan: 49,724 flops, 240 of them on ring_clk. ceil(49,484 / 900) = 55 core
   chains would do, and ``SCAN_CHAINS`` = 60 gives 59 core chains of at most
-  839 flops at placement (856 after the chains are cut again after the tree)
-  and one ring chain of 240.
+  839 flops at placement and one ring chain of 240. Once the chains are cut
+  again after the tree, the longest holds 845 flops on the release layout
+  (856 on trial1).
 * Power: the IR run carries each macro's workload power plus a full access,
   32 x 4.0 + 16 x 3.9 = 190.4 mW of full accesses in all (Power and IR), so
   about 32 x 5.0 + 16 x 4.05 = 224.8 mW for the macros (estimate). The
