@@ -196,12 +196,13 @@ that says it waits for LRTY. A header beat for engine ``e`` is handled so:
    length, its type-1 credit is returned at once with an LCRD, and the error
    counter counts it as a header error.
 
-The data beats that follow a discarded header are discarded too, up to their
-``eop``, and are not counted. A resent copy of an oversize header (rule 2)
-is answered and discarded like any other copy, and returns no credit, since
-its first copy did. An LRTY from the hub clears the wait, and an LRTY
-that arrives while the engine does not wait is ignored. Data beats that no
-header announced are discarded, and each such beat counts as a link error. A
+A resent copy of an oversize header (rule 2) is answered and discarded like
+any other copy, and returns no credit, since its first copy did. An LRTY from
+the hub clears the wait, and an LRTY that arrives while the engine does not
+wait is ignored. Data beats that no header announced are discarded, and each
+such beat counts as a link error. So do the data beats after a discarded
+header, unless that header had a bad CRC-16 or was a DP header with a length
+above zero. Then they are discarded up to their ``eop`` and not counted. A
 command word whose bits [10:8] are not zero counts as a bad command, and the
 second slot of a command beat is read only when ``bytes`` is 15.
 
@@ -236,21 +237,24 @@ maximum payload) in the receive data buffer, so four type-1 credits reserve the
 whole buffer. It is returned once the header and the last TLP of its payload
 have left on ``tunnel_out``, or once the header has left for a DP header of
 length zero. The credit of an oversize header is owed from the second cycle
-after the header and leaves as the next LCRD of its engine (see Hub-out
-order). The hub must hold a credit of the matching type
-for each new header it sends. A header sent without one is outside the
-protocol.
+after the header and leaves as the next LCRD of its engine after those
+already chosen for ``hub_out`` (see Hub-out order). The hub must hold a credit
+of the matching type for each new header it sends. A header sent without one
+is outside the protocol.
 
 Transmitting to the hub
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each engine holds a count of header credits of each type, zero after reset,
-raised by each LCRD from the hub. A new header takes one credit of its type and
-the next transmit sequence number, which starts at zero and wraps at 16. The
-engine fills in HSEQ, the reserved bits as zero, CRC-5 and CRC-16, and stores
-the header in its retry buffer. A DP header with a length above zero is
-followed by its DPP, and the CRC-32 beat follows the last payload beat. A
-payload that arrived with a bad verdict is sent with its CRC-32 inverted.
+raised by each LCRD from the hub. The hub may hold at most seven credits of
+each type unspent on an engine, and more is outside the protocol, because the
+count is three bits wide. The block itself gives four of each. A new header
+takes one credit of its type and the next transmit sequence number, which
+starts at zero and wraps at 16. The engine fills in HSEQ, the reserved bits as
+zero, CRC-5 and CRC-16, and stores the header in its retry buffer. A DP header
+with a length above zero is followed by its DPP, and the CRC-32 beat follows
+the last payload beat. A payload that arrived with a bad verdict is sent with
+its CRC-32 inverted.
 
 A header stays in the retry buffer until the hub acknowledges it. The hub
 acknowledges headers in order:
@@ -259,7 +263,8 @@ acknowledges headers in order:
   header. Any other LGOOD is discarded and counted as a link error.
 * LBAD starts a retry. So does the retry timer, which counts core cycles
   while a header is unacknowledged, restarts at each accepted LGOOD, and expires
-  at the count in RETRY_TIMEOUT.
+  once its count reaches RETRY_TIMEOUT, so a value written below the count
+  already reached expires at once.
 * In a retry the engine sends LRTY, then every unacknowledged header again in
   its order with its HSEQ, each DP header with its DPP and CRC-32 beat, all
   exactly as sent the first time. The DPP of a resent DP header is read again
@@ -282,6 +287,21 @@ acknowledges headers in order:
   has given its verdict.
 * The retry timer runs only while a sent header is unacknowledged, and is held
   at zero from an LBAD or an expiry until the resend has ended.
+
+With ``hub_out_ready`` high and ``hub_out`` otherwise idle, the LRTY of an
+expiry is transferred this many cycles after the event that last started the
+timer:
+
+=============================================== ===========================
+timer started by                                LRTY after
+=============================================== ===========================
+transfer of a header sent while no other is     RETRY_TIMEOUT + 4
+unacknowledged, or of the last header of a
+resend that ends with a header
+transfer of the CRC-32 beat that ends a resend  RETRY_TIMEOUT
+transfer on ``hub_in`` of an accepted LGOOD     RETRY_TIMEOUT + 8 or 9
+that leaves headers unacknowledged
+=============================================== ===========================
 
 A link command lost to a bad CRC-5 is not recovered. A lost LCRD leaves the
 engine with one credit fewer until the next core reset, and a lost LGOOD is
@@ -343,21 +363,25 @@ TLP                    credits
 ====================== =============================
 header TLP             1
 data TLP of n bytes    ``max(1, ceil(n/64))``, 4 for 256 bytes
+reserved PDF, n bytes  as a data TLP of n bytes
 ====================== =============================
 
 A maximum packet costs 17 credits. Both sides hold zero credits after reset.
 The block sends no TLP on path ``e`` without enough credits for it. Each cycle
 with ``tunnel_out_credit[e]`` high adds one credit to path ``e``. The block
+counts them in 10 bits, so the transport layer may give a path at most 1,023
+credits unspent. The block
 returns its own credits on ``tunnel_in_credit``, one per cycle and path. A
 credit is a unit of four buffer beats, and the unit is freed and its credit
 returned once the unit's beats have been read for ``hub_out`` and the header of their packet has been
 acknowledged by the hub. The units of a TLP are returned in order, so with
 LGOOD prompt a data TLP's credits come back within a few cycles of its last
-beat leaving the buffer. The engine reads up to four payload beats ahead of
-``hub_out``, so a unit can count as read while ``hub_out_ready`` holds its
-beats back, and a packet's last unit is freed once its CRC-32 beat has been
-built inside the block, before that beat is transferred. The credit of a header TLP returns once the header
-has been read and acknowledged.
+beat leaving the buffer. The engine reads up to eight beats ahead of the
+``hub_out`` port, two in the engine and six in the hub-out queue, skid and
+port register. A unit can therefore count as read while ``hub_out_ready``
+holds all of its beats back, and a packet's last unit is freed once its CRC-32
+beat has been built inside the block, before that beat is transferred. The
+credit of a header TLP returns once the header has been read and acknowledged.
 
 Initial credits are pulses without a handshake, so each side sends them only
 after it has seen the other side's ready. The block sends its 64 initial
@@ -370,13 +394,27 @@ while the block is in reset.
 Tunnel-out arbitration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-TLPs are sent whole and one at a time. At each TLP boundary the arbiter picks
-a header TLP if any engine has one at the head of its list, round robin over
+TLPs are sent whole and one at a time. At each pick the arbiter takes a
+header TLP if any engine has one at the head of its list, round robin over
 those engines, else a data TLP, round robin over engines. An engine is passed
-over while its path lacks the TLP's credits. An engine whose ingress queue holds
-hub beats is not granted a data TLP until that queue is empty. Back-to-back
-TLPs follow each other with no idle cycle while ``tunnel_out_ready`` is high and
-an eligible TLP waits.
+over while its path lacks the TLP's credits, and in the cycle after its own
+grant. An engine whose ingress queue holds hub beats is not granted a data TLP
+until that queue is empty.
+
+An engine's next header reaches the head of its list one cycle after the grant
+of the engine's previous TLP, or six cycles after it when the header waits in
+the header memory. A header TLP that follows a TLP of its own engine can
+therefore wait behind one data TLP of another engine granted in between.
+
+The arbiter grants while a maximum TLP still fits in its 22-beat skid and port
+register, so it picks ahead during a ``tunnel_out_ready`` stall. The TLPs
+picked then leave before a header TLP that becomes ready later.
+
+TLPs of different engines follow each other with no idle cycle while
+``tunnel_out_ready`` is high and an eligible TLP waits. An engine requests its
+next data TLP only once its previous TLP has streamed out and its prefetch has
+refilled, so the data TLPs of one engine alone leave with five idle cycles
+between them.
 
 Tunnel-in handling
 ~~~~~~~~~~~~~~~~~~
@@ -413,13 +451,14 @@ from, to                              cycles   given
 ===================================== ======== ================================
 header at hub_in, its header TLP at   7        path credit, empty TLP list,
 tunnel_out                                     tunnel_out free, ready high
-header at hub_in, its LGOOD or LBAD   4        hub_out_ready high, no other
-at hub_out                                     acknowledge waiting
+header at hub_in, its LGOOD or LBAD   4        hub_out idle, ready high, no
+at hub_out                                     other acknowledge waiting
 ===================================== ======== ================================
 
-The specification bounds them at 9 and 7 cycles. While ``hub_out_ready`` is
-low, an LGOOD can also wait behind up to three beats that were chosen before
-it. Under load a header also waits
+The specification bounds them at 9 and 7 cycles. The 4 cycles hold from an
+idle ``hub_out``. Once ``hub_out_ready`` has been low, an LGOOD can also wait
+behind up to three beats that were chosen before it, for as long as
+``hub_out`` stays busy. Under load a header also waits
 for the TLP in progress (at most 17 beats) and for the header TLPs of other
 engines that wait (at most 7 beats).
 
@@ -451,12 +490,15 @@ first cycle in which no packet is to be passed on.
 
 The node serves one request at a time. A request to RING_NODE that arrives
 while one is being served is answered at once in its own slot with error
-status and zero data. A request is also answered with error status when it
+status and zero data. This includes a request that arrives in the cycle in
+which the waiting response would leave, and that response then takes the next
+free cycle. A request is also answered with error status when it
 addresses no register, writes a read-only register, is refused (see below),
 or finds the core in reset. Read data of an errored response is zero, and so
 is the data of a write response. A response with OK status always carries the
-register's true value. On an idle ring a response leaves 9 ring cycles after
-its request arrived. Addresses that are not a multiple of 4, addresses of
+register's true value. On an idle ring a response leaves 10 ring cycles after
+its request arrived, counted as for a packet passed on, which leaves after
+one. Addresses that are not a multiple of 4, addresses of
 0x100 and above, and the per-engine registers of engines at or above ENGINES
 address no register.
 
@@ -486,9 +528,14 @@ address        name            type  reset        fields
 Header errors count each header answered with LBAD and each oversize header
 accepted under rule 4 of Receiving from the hub, not its resent copies and
 not one discarded while the engine waits for LRTY. TUNNEL_DROPS counts
-oversize header TLPs with the other dropped TLPs, also those addressed to a
-disabled engine. An engine's ERRORS keeps its value while the engine is
-disabled.
+the TLPs dropped for a bad HEC, an unknown HopID, a reserved PDF or an
+oversize header, whatever the state of their engine. The other TLPs that a
+disabled engine discards are not counted. An engine's ERRORS keeps its value
+across disable and enable, and only ``core_rst_n`` clears it.
+A HOPID write applies to the TLPs that begin after it, and is made only while
+no packet of the engine is in flight. The egress HopID is taken at each TLP's
+grant and the ingress HopID at each TLP's first beat, so a write during a
+packet splits it between the two values.
 HOPID of engine ``e`` resets to egress and ingress ``16 + e``. The fail bits of
 BIST_RESULT are, from bit 0: ``rx_lo``, ``rx_hi``, ``tx_lo``, ``tx_hi``,
 ``rx_hdr``, ``retry_hdr``. Counters saturate at all ones. A RETRY_TIMEOUT write
@@ -501,13 +548,16 @@ A disabled engine is held in reset. It discards hub beats and tunnel TLPs that
 are addressed to it, returning the TLPs' credits, and sends nothing. When it is
 enabled again it starts as after a core reset, initial credits included, so an
 engine is disabled only together with its link and path, as for a core reset.
+An enabled engine leaves reset two core cycles after its ENABLE bit is
+written, before the response to the write leaves the ring node.
 
 BIST
 ~~~~
 
 BIST tests all macros of every engine at the core clock with March C- and two
 data backgrounds (all zeros and 0x5555...). A run is started by writing
-BIST_CONTROL with select and start set. BIST_STATUS then shows running until
+BIST_CONTROL with select and start set, which clears BIST_STATUS.done and
+fail and every BIST_RESULT. BIST_STATUS then shows running until
 every engine is done, about 5,130 core cycles. BIST_STATUS.done and fail are
 set when the whole run completes, and fail is the OR of every engine's fail
 bits. Each engine's BIST_RESULT gives a fail bit per macro and its done bit.
@@ -549,9 +599,12 @@ cycles (40 ns). Both may be asserted and released in any order.
 ``core_rst_n`` is the adapter's reset. Integration asserts it together with the
 hub port's link reset and the transport layer's reset of its paths,
 because sequence numbers and both kinds of credit restart from their initial
-values on both sides. From 4 core cycles after it falls until 4 core cycles
-after it rises, ``hub_in_ready`` and ``tunnel_in_ready`` are low, and
-``hub_out_valid``, ``tunnel_out_valid`` and ``tunnel_in_credit`` are low. Ring
+values on both sides. From 4 core cycles after it falls, ``hub_in_ready``,
+``tunnel_in_ready``, ``hub_out_valid``, ``tunnel_out_valid`` and
+``tunnel_in_credit`` are low. After it rises, ``hub_in_ready`` and
+``tunnel_in_ready`` rise at the fifth ``core_clk`` edge, so the first beat is
+taken at the sixth. The initial LCRDs follow at the sixth edge and, with
+``tunnel_out_ready`` high, the initial path credits at the seventh. Ring
 accesses to core registers end with error status from 3 ring cycles after it
 falls until 3 ring cycles after it rises. Every core register returns to its
 reset value. The synchronizers are plain flops, so the first two edges after a
@@ -559,8 +612,8 @@ pin falls are not yet in reset, and a reset shorter than the minimum can
 replay a ring access.
 
 ``ring_rst_n`` clears the ring node only. Core traffic goes on and
-``ring_out_valid`` is low from 2 ring cycles after it falls until it has been
-high for 2 ring cycles. A ring access in flight when either
+``ring_out_valid`` is low from the third ``ring_clk`` edge after it falls until
+it has been high for 2 ring cycles. A ring access in flight when either
 reset falls ends with error status or is lost, and never returns a cleared
 value with OK status.
 
