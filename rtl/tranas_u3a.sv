@@ -212,10 +212,16 @@ module tranas_u3a
   );
 
   // ENGINE RESETS
+  // The receive path of a disabled engine whose TLP is being read out to
+  // tunnel_out enters reset only once the TLP's last beat has left its tile,
+  // so that a TLP once granted is never cut short.
   logic [ENGINES-1:0] engine_reset;
+  logic [ENGINES-1:0] rx_reset;
+  logic [ENGINES-1:0] tlp_streaming;
 
   always_ff @(posedge core_clk) begin
     engine_reset <= {ENGINES{core_reset}} | ~enable;
+    rx_reset <= {ENGINES{core_reset}} | (~enable & ~tlp_streaming);
   end
 
   // HUB SIDE
@@ -261,6 +267,7 @@ module tranas_u3a
     .hub_out_eop    (hub_out_eop),
     .hub_out_bytes  (hub_out_bytes),
     .hub_out_kind   (hub_out_kind),
+    .enable         (enable),
     .in_valid       (hub_valid),
     .in_data        (hub_data),
     .in_kind        (hub_kind),
@@ -288,6 +295,7 @@ module tranas_u3a
   logic                         tunnel_sop;
   logic                         tunnel_eop;
   logic [3:0]                   tunnel_bytes;
+  logic                         tunnel_lost;
   logic [ENGINES-1:0]           path_credit_return;
   logic                         peer_ready_seen;
   logic [ENGINES-1:0]           tlp_request;
@@ -326,6 +334,7 @@ module tranas_u3a
     .in_sop           (tunnel_sop),
     .in_eop           (tunnel_eop),
     .in_bytes         (tunnel_bytes),
+    .in_lost          (tunnel_lost),
     .credit_return    (path_credit_return),
     .peer_ready_seen  (peer_ready_seen),
     .tlp_request      (tlp_request),
@@ -334,6 +343,7 @@ module tranas_u3a
     .tlp_beats        (tlp_beats),
     .tlp_grant        (tlp_grant),
     .tlp_sent         (tlp_sent),
+    .tlp_streaming    (tlp_streaming),
     .out_valid        (tlp_valid),
     .out_data         (tlp_data),
     .out_sop          (tlp_sop),
@@ -392,6 +402,7 @@ module tranas_u3a
     u3a_engine #(.ENGINE(e)) u_engine (
       .clk             (core_clk),
       .reset           (engine_reset[e]),
+      .rx_reset        (rx_reset[e]),
       .bist_reset      (core_reset),
       .header_valid    (header_valid),
       .header_data     (header_data),
@@ -419,6 +430,7 @@ module tranas_u3a
       .tx_in_sop       (tunnel_sop),
       .tx_in_eop       (tunnel_eop),
       .tx_in_bytes     (tunnel_bytes),
+      .tx_in_lost      (tunnel_lost),
       .credit_return   (path_credit_return[e]),
       .peer_ready_seen (peer_ready_seen),
       .tx_out_valid    (hub_beat_valid[e]),

@@ -5,6 +5,7 @@ module u3a_engine
 ) (
   input  logic              clk,
   input  logic              reset,            // engine reset, held while disabled
+  input  logic              rx_reset,         // the same, held off while a TLP streams out
   input  logic              bist_reset,       // core reset, so BIST runs on disabled engines
 
   // RECEIVE PATH
@@ -36,6 +37,7 @@ module u3a_engine
   input  logic              tx_in_sop,
   input  logic              tx_in_eop,
   input  logic [3:0]        tx_in_bytes,
+  input  logic              tx_in_lost,       // TLP failed its HEC, kept only for its place and credits
   output logic              credit_return,
   input  logic              peer_ready_seen,
   output logic              tx_out_valid,
@@ -96,7 +98,7 @@ module u3a_engine
   // RECEIVE PATH
   u3a_rx_path #(.ENGINE(ENGINE)) u_rx (
     .clk            (clk),
-    .reset          (reset),
+    .reset          (rx_reset),
     .header_valid   (header_valid),
     .header_data    (header_data),
     .payload_valid  (payload_valid),
@@ -139,6 +141,7 @@ module u3a_engine
     .in_sop          (tx_in_sop),
     .in_eop          (tx_in_eop),
     .in_bytes        (tx_in_bytes),
+    .in_lost         (tx_in_lost),
     .credit_return   (credit_return),
     .peer_ready_seen (peer_ready_seen),
     .out_valid       (tx_out_valid),

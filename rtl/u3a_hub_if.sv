@@ -25,6 +25,10 @@ module u3a_hub_if
   output logic [3:0]                   hub_out_bytes,
   output logic [1:0]                   hub_out_kind,
 
+  // Beats of a disabled engine that were chosen before its reset and still wait
+  // here are dropped before they reach the port.
+  input  logic [ENGINES-1:0]           enable,
+
   // TO THE LINKS
   output logic [ENGINES-1:0]           in_valid,
   output logic [127:0]                 in_data,
@@ -76,6 +80,22 @@ module u3a_hub_if
       if (onehot[e]) index = index | 3'(e);
     end
     return index;
+  endfunction
+
+  // A copy of ENABLE that falls with the engine's reset, one cycle after the write
+  logic [ENGINES-1:0] engine_on;
+
+  always_ff @(posedge clk) begin
+    engine_on <= enable;
+  end
+
+  function automatic logic engine_enabled(input logic [2:0] adapter);
+    logic enabled;
+    enabled = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (adapter == 3'(e)) enabled = engine_on[e];
+    end
+    return enabled;
   endfunction
 
   // RESET STRETCH
@@ -170,6 +190,7 @@ module u3a_hub_if
   logic [QUEUE_DEPTH-1:0][3:0]   queue_bytes;
   logic [QUEUE_DEPTH-1:0][2:0]   queue_adapter;
   logic [QUEUE_DEPTH-1:0]        queue_filled;
+  logic [QUEUE_DEPTH-1:0]        queue_live;       // engine not disabled since the fetch
   logic [QUEUE_DEPTH-1:0]        queue_write;      // one-hot
   logic [QUEUE_DEPTH-1:0]        queue_read;       // one-hot
   logic                          queue_pop;
@@ -180,11 +201,14 @@ module u3a_hub_if
       queue_write <= QUEUE_DEPTH'(1);
       queue_read <= QUEUE_DEPTH'(1);
       queue_filled <= '0;
+      queue_live <= '0;
     end else begin
       queue_count <= queue_count + 2'(fetch_valid) - 2'(queue_pop);
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (fetch_valid && queue_write[i]) queue_filled[i] <= 1'b1;
         else if (queue_pop && queue_read[i]) queue_filled[i] <= 1'b0;
+        if (fetch_valid && queue_write[i]) queue_live[i] <= 1'b1;
+        else if (!engine_enabled(queue_adapter[i])) queue_live[i] <= 1'b0;
       end
       if (fetch_valid) queue_write <= {queue_write[QUEUE_DEPTH-2:0], queue_write[QUEUE_DEPTH-1]};
       if (queue_pop) queue_read <= {queue_read[QUEUE_DEPTH-2:0], queue_read[QUEUE_DEPTH-1]};
@@ -211,6 +235,8 @@ module u3a_hub_if
   logic         head_eop;
   logic [3:0]   head_bytes;
   logic [2:0]   head_adapter;
+  logic         head_live;
+  logic         head_ok;
 
   always_comb begin
     head_data = '0;
@@ -219,6 +245,7 @@ module u3a_hub_if
     head_eop = 1'b0;
     head_bytes = '0;
     head_adapter = '0;
+    head_live = 1'b0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       head_data = head_data | (queue_data[i] & {128{queue_read[i]}});
       head_kind = head_kind | (queue_kind[i] & {2{queue_read[i]}});
@@ -226,8 +253,12 @@ module u3a_hub_if
       head_eop = head_eop | (queue_eop[i] & queue_read[i]);
       head_bytes = head_bytes | (queue_bytes[i] & {4{queue_read[i]}});
       head_adapter = head_adapter | (queue_adapter[i] & {3{queue_read[i]}});
+      head_live = head_live | (queue_live[i] & queue_read[i]);
     end
   end
+
+  // A dead head is popped without being chosen
+  assign head_ok = head_live & engine_enabled(head_adapter);
 
   // LRTY HOLD
   // An LRTY waits while its engine still has packet beats granted or queued here, because
@@ -286,8 +317,8 @@ module u3a_hub_if
   logic [3:0]   choice_bytes;
 
   assign choice_command = any_ack | any_cmd;
-  assign choice_valid = room & (choice_command | queue_count != '0);
-  assign queue_pop = room & ~choice_command & queue_count != '0;
+  assign choice_valid = room & (choice_command | (queue_count != '0 & head_ok));
+  assign queue_pop = queue_count != '0 & (~head_ok | (room & ~choice_command));
   assign ack_grant = ack_pick & {ENGINES{room}};
   assign cmd_grant = cmd_pick & {ENGINES{room & ~any_ack}};
 
@@ -326,6 +357,8 @@ module u3a_hub_if
   logic [SKID_DEPTH-1:0]        skid_sop;
   logic [SKID_DEPTH-1:0]        skid_eop;
   logic [SKID_DEPTH-1:0][3:0]   skid_bytes;
+  logic [SKID_DEPTH-1:0]        skid_live;       // engine not disabled since the choice
+  logic                         skid_head_ok;
   logic                         skid_write;
   logic                         skid_read;
   logic [1:0]                   skid_count;
@@ -336,9 +369,10 @@ module u3a_hub_if
   logic                         port_free;
 
   assign skid_empty = skid_count == '0;
+  assign skid_head_ok = skid_live[skid_read] & engine_enabled(skid_adapter[skid_read]);
   assign port_free = ~hub_out_valid | hub_out_ready;
   assign skid_push = choice_valid & ~(port_free & skid_empty);
-  assign skid_pop = port_free & ~skid_empty;
+  assign skid_pop = ~skid_empty & (port_free | ~skid_head_ok);
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
   always_ff @(posedge clk) begin
@@ -346,12 +380,17 @@ module u3a_hub_if
       skid_write <= 1'b0;
       skid_read <= 1'b0;
       skid_count <= '0;
+      skid_live <= '0;
       room <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
       if (skid_push) skid_write <= ~skid_write;
       if (skid_pop) skid_read <= ~skid_read;
       room <= skid_count_next < 2'(SKID_DEPTH);
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        if (choice_valid && skid_write == 1'(i)) skid_live[i] <= 1'b1;
+        else if (!engine_enabled(skid_adapter[i])) skid_live[i] <= 1'b0;
+      end
     end
   end
 
@@ -371,7 +410,7 @@ module u3a_hub_if
   // HUB-OUT PORT REGISTER
   always_ff @(posedge clk) begin
     if (port_reset) hub_out_valid <= 1'b0;
-    else if (port_free) hub_out_valid <= choice_valid | ~skid_empty;
+    else if (port_free) hub_out_valid <= skid_empty ? choice_valid : skid_head_ok;
   end
 
   // Sideband fields reset so that no qualifier of the port is unknown after reset.

@@ -37,7 +37,7 @@ module u3a_link
   output logic             link_error
 );
 
-  localparam int ACK_DEPTH = 8;
+  localparam int ACK_DEPTH = 16;
 
   // Nonzero bits mark a CRC mismatch
   function automatic logic [15:0] crc16_syndrome(input logic [111:0] packet);
@@ -209,6 +209,7 @@ module u3a_link
 
   logic       verdict_valid;
   logic       verdict_good;
+  logic       verdict_copy;
   logic [3:0] verdict_seq;
 
   always_ff @(posedge clk) begin
@@ -218,6 +219,7 @@ module u3a_link
       verdict_valid <= header_accept || header_reject || header_duplicate;
     end
     verdict_good <= header_accept || header_duplicate;
+    verdict_copy <= header_duplicate;
     verdict_seq <= in_data[115:112];
   end
 
@@ -227,43 +229,61 @@ module u3a_link
     return good ? command_word(CMD_LGOOD, seq) : command_word(CMD_LBAD, 4'd0);
   endfunction
 
+  // Answers leave in verdict order. Behind a long hub_out stall the hub resends its
+  // unacknowledged headers again and again, so an answer to a copy is dropped while any
+  // answer waits, and an LBAD while another LBAD waits. The first answers then number at
+  // most the hub's window of 8, and the queue never fills.
   logic [ACK_DEPTH-1:0][4:0] ack_queue;     // {good, HSEQ}
-  logic [2:0]                ack_head;
-  logic [2:0]                ack_tail;
-  logic [3:0]                ack_count;
+  logic [3:0]                ack_head;
+  logic [3:0]                ack_tail;
+  logic [4:0]                ack_count;
   logic                      ack_free;
   logic                      ack_from_queue;
   logic                      ack_from_verdict;
   logic                      ack_push;
+  logic                      ack_is_lbad;      // ack_word holds an LBAD
+  logic                      lbad_waiting;
+  logic                      lbad_still_waiting;
+  logic                      answer_waiting;
+  logic                      verdict_kept;
 
   assign ack_free = !ack_valid || ack_grant;
-  assign ack_from_queue = ack_free && ack_count != 4'd0;
-  assign ack_from_verdict = ack_free && ack_count == 4'd0 && verdict_valid;
-  assign ack_push = verdict_valid && !ack_from_verdict;
+  assign answer_waiting = ack_count != 5'd0 || !ack_free;
+  assign lbad_still_waiting = lbad_waiting && !(ack_valid && ack_grant && ack_is_lbad);
+  assign verdict_kept = verdict_valid && ack_count != 5'(ACK_DEPTH)
+                     && !(verdict_copy && answer_waiting)
+                     && !(!verdict_good && lbad_still_waiting);
+  assign ack_from_queue = ack_free && ack_count != 5'd0;
+  assign ack_from_verdict = ack_free && ack_count == 5'd0 && verdict_kept;
+  assign ack_push = verdict_kept && !ack_from_verdict;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ack_valid <= 1'b0;
-      ack_head <= 3'd0;
-      ack_tail <= 3'd0;
-      ack_count <= 4'd0;
+      ack_head <= 4'd0;
+      ack_tail <= 4'd0;
+      ack_count <= 5'd0;
+      lbad_waiting <= 1'b0;
     end else begin
       if (ack_free) begin
         ack_valid <= ack_from_queue || ack_from_verdict;
       end
       if (ack_from_queue) begin
-        ack_head <= ack_head + 3'd1;
+        ack_head <= ack_head + 4'd1;
       end
       if (ack_push) begin
-        ack_tail <= ack_tail + 3'd1;
+        ack_tail <= ack_tail + 4'd1;
       end
-      ack_count <= ack_count + {3'd0, ack_push} - {3'd0, ack_from_queue};
+      ack_count <= ack_count + {4'd0, ack_push} - {4'd0, ack_from_queue};
+      lbad_waiting <= lbad_still_waiting || (verdict_kept && !verdict_good);
     end
 
     if (ack_from_queue) begin
       ack_word <= acknowledge_word(ack_queue[ack_head][4], ack_queue[ack_head][3:0]);
+      ack_is_lbad <= !ack_queue[ack_head][4];
     end else if (ack_from_verdict) begin
       ack_word <= acknowledge_word(verdict_good, verdict_seq);
+      ack_is_lbad <= !verdict_good;
     end
     if (ack_push) begin
       ack_queue[ack_tail] <= {verdict_good, verdict_seq};

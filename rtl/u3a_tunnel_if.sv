@@ -33,6 +33,7 @@ module u3a_tunnel_if
   output logic                         in_sop,
   output logic                         in_eop,
   output logic [3:0]                   in_bytes,
+  output logic                         in_lost,         // TLP with a bad HEC
   input  logic [ENGINES-1:0]           credit_return,
   output logic                         peer_ready_seen,
 
@@ -43,6 +44,7 @@ module u3a_tunnel_if
   input  logic [ENGINES-1:0][4:0]      tlp_beats,
   output logic [ENGINES-1:0]           tlp_grant,
   output logic [ENGINES-1:0]           tlp_sent,        // last beat of a granted TLP left
+  output logic [ENGINES-1:0]           tlp_streaming,   // granted TLP still read from the tile
   input  logic [ENGINES-1:0]           out_valid,
   input  logic [ENGINES-1:0][127:0]    out_data,
   input  logic [ENGINES-1:0]           out_sop,
@@ -77,6 +79,18 @@ module u3a_tunnel_if
       if (onehot[e]) index = index | 3'(e);
     end
     return index;
+  endfunction
+
+  // Drops follow a copy of ENABLE that falls with the engine's reset
+  logic [ENGINES-1:0] enable_seen;
+
+  function automatic logic engine_enabled(input logic [2:0] engine);
+    logic enabled;
+    enabled = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (engine == 3'(e)) enabled = enable_seen[e];
+    end
+    return enabled;
   endfunction
 
   // RESET STRETCH
@@ -118,7 +132,9 @@ module u3a_tunnel_if
   // the credit add behind them does not fit in the cycle after the port register.
   // A header TLP whose DP header is longer than 1,024 bytes is handled as one with a
   // reserved PDF: it is dropped and counted, and its credit is returned. The data
-  // TLPs behind it then find no open packet and are discarded.
+  // TLPs behind it then find no open packet and are discarded. A TLP with a bad HEC
+  // still goes to the engine that its HopID names, marked lost, because only the
+  // transmit path knows whether it fell inside an open packet and what it cost.
   logic                   check_valid;
   logic [127:0]           check_data;
   logic                   check_sop;
@@ -159,21 +175,26 @@ module u3a_tunnel_if
   logic                   target_enabled;
   logic [ENGINES-1:0]     route;
   logic [ENGINES-1:0]     route_held;
+  logic                   lost;
+  logic                   lost_held;
 
   assign tlp_start = check_valid & check_sop;
   assign target = check_match & (~check_match + 1'b1);
   assign hopid_known = |check_match;
   assign target_enabled = |(target & enable);
-  assign route = tlp_start ? target & {ENGINES{check_hec_good & check_pdf_known & target_enabled}}
+  assign route = tlp_start ? target & {ENGINES{(~check_hec_good | check_pdf_known) & target_enabled}}
                            : route_held;
+  assign lost = tlp_start ? ~check_hec_good : lost_held;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       route_held <= '0;
+      lost_held <= 1'b0;
       in_valid <= '0;
       tunnel_drop <= 1'b0;
     end else begin
       if (check_valid) route_held <= route;
+      if (check_valid) lost_held <= lost;
       in_valid <= route & {ENGINES{check_valid}};
       tunnel_drop <= tlp_start & ~(check_hec_good & hopid_known & check_pdf_known);
     end
@@ -185,22 +206,24 @@ module u3a_tunnel_if
       in_sop <= check_sop;
       in_eop <= check_eop;
       in_bytes <= check_bytes;
+      in_lost <= lost;
     end
   end
 
   // CREDITS OF DISCARDED TLPS
-  // A TLP for a disabled engine, or one with a known HopID and a reserved PDF, gives its
-  // credits back here. They wait while the transmit path returns one in the same cycle.
+  // A TLP for a disabled engine, or one with a good HEC, a known HopID and a reserved
+  // PDF, gives its credits back here. They wait while the transmit path returns one in
+  // the same cycle. Those of the old session are cleared when the engine is enabled.
   logic [ENGINES-1:0]                   discard_return;
   logic [ENGINES-1:0][RETURN_BITS-1:0]  pending_return;
   logic [ENGINES-1:0]                   pending_send;
 
-  assign discard_return = target & {ENGINES{tlp_start & check_hec_good
-                                            & (~check_pdf_known | ~target_enabled)}};
+  assign discard_return = target & {ENGINES{tlp_start & ((check_hec_good & ~check_pdf_known)
+                                                         | ~target_enabled)}};
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      pending_send[e] = pending_return[e] != '0 && !credit_return[e];
+      pending_send[e] = pending_return[e] != '0 && !credit_return[e] && !(enable[e] && !enable_seen[e]);
     end
   end
 
@@ -208,11 +231,17 @@ module u3a_tunnel_if
     if (reset) begin
       pending_return <= '0;
       tunnel_in_credit <= '0;
+      enable_seen <= '0;
     end else begin
+      enable_seen <= enable;
       for (int e = 0; e < ENGINES; e++) begin
-        pending_return[e] <= pending_return[e]
-                             + (discard_return[e] ? RETURN_BITS'(check_cost) : '0)
-                             - RETURN_BITS'(pending_send[e]);
+        if (enable[e] && !enable_seen[e]) begin
+          pending_return[e] <= '0;
+        end else begin
+          pending_return[e] <= pending_return[e]
+                               + (discard_return[e] ? RETURN_BITS'(check_cost) : '0)
+                               - RETURN_BITS'(pending_send[e]);
+        end
         tunnel_in_credit[e] <= ~port_reset & (credit_return[e] | pending_send[e]);
       end
     end
@@ -316,12 +345,15 @@ module u3a_tunnel_if
   logic [4:0] reserved_next;
   logic       port_transfer;
   logic       port_transfer_q;
+  logic       beat_dropped;
+  logic       beat_dropped_q;
 
   assign grant_active = tlp_grant != '0;
   assign port_transfer = tunnel_out_valid & tunnel_out_ready;
   assign stream_left_next = grant_active ? granted_beats
                           : stream_left - 5'(stream_left != '0);
-  assign reserved_next = reserved + (grant_active ? granted_beats : '0) - 5'(port_transfer_q);
+  assign reserved_next = reserved + (grant_active ? granted_beats : '0)
+                       - 5'(port_transfer_q) - 5'(beat_dropped_q);
 
   always_ff @(posedge clk) begin
     if (port_reset) begin
@@ -333,6 +365,7 @@ module u3a_tunnel_if
       stream_engine <= '0;
       reserved <= '0;
       port_transfer_q <= 1'b0;
+      beat_dropped_q <= 1'b0;
       arbiter_open <= 1'b0;
       header_served <= '0;
       data_served <= '0;
@@ -345,6 +378,7 @@ module u3a_tunnel_if
       if (grant_active) stream_engine <= engine_index(tlp_grant);
       reserved <= reserved_next;
       port_transfer_q <= port_transfer;
+      beat_dropped_q <= beat_dropped;
       if (pick != '0) begin
         arbiter_open <= header_chosen && reserved_next <= 5'(RESERVE_LIMIT - 1);
       end else begin
@@ -355,9 +389,15 @@ module u3a_tunnel_if
     end
   end
 
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      tlp_streaming[e] = tlp_grant[e] || (stream_left != '0 && stream_engine == 3'(e));
+    end
+  end
+
   // GATHER REGISTER
-  // Valid, sop and eop follow the grant schedule, so a TLP cut short by an engine reset
-  // still leaves the port as a whole TLP and the reserved count stays exact.
+  // Valid, sop and eop follow the grant schedule. An engine disabled during its
+  // read-out stays out of reset until the stream ends, so its tile's framing holds.
   logic         gather_valid;
   logic [127:0] gather_data;
   logic         gather_sop;
@@ -416,6 +456,7 @@ module u3a_tunnel_if
   logic [SKID_DEPTH-1:0]        skid_eop;
   logic [SKID_DEPTH-1:0][3:0]   skid_bytes;
   logic [SKID_DEPTH-1:0][2:0]   skid_engine;
+  logic [SKID_DEPTH-1:0]        skid_live;       // engine not disabled since the beat was gathered
   logic [SKID_DEPTH-1:0]        skid_write;      // one-hot
   logic [SKID_DEPTH-1:0]        skid_read;       // one-hot
   logic [4:0]                   skid_count;
@@ -423,19 +464,39 @@ module u3a_tunnel_if
   logic                         port_free;
   logic                         skid_push;
   logic                         skid_pop;
+  logic                         skid_head_live;
+  logic                         skid_head_drop;
+  logic                         gather_live;
+  logic                         gather_drop;
+  logic                         port_open;       // port holds a TLP whose eop is still to come
+  logic                         port_current;    // port TLP belongs to its engine's present session
+
+  // DROPS AFTER A DISABLE
+  // Once its engine is disabled a granted beat is dropped, unless it continues the TLP
+  // whose first beat is on the port, which must leave whole. Beats leave in grant order,
+  // so the beat after an open port beat always belongs to the same TLP.
+  assign gather_live = engine_enabled(gather_engine);
+  assign gather_drop = gather_valid & ~gather_live & ~port_open & skid_empty;
+  assign skid_head_drop = ~skid_empty & ~skid_head_live & ~port_open;
+  assign beat_dropped = gather_drop | skid_head_drop;
 
   assign skid_empty = skid_count == '0;
   assign port_free = ~tunnel_out_valid | tunnel_out_ready;
-  assign skid_push = gather_valid & ~(port_free & skid_empty);
-  assign skid_pop = port_free & ~skid_empty;
+  assign skid_push = gather_valid & ~(port_free & skid_empty) & ~gather_drop;
+  assign skid_pop = ~skid_empty & (port_free | skid_head_drop);
 
   always_ff @(posedge clk) begin
     if (port_reset) begin
       skid_write <= SKID_DEPTH'(1);
       skid_read <= SKID_DEPTH'(1);
       skid_count <= '0;
+      skid_live <= '0;
     end else begin
       skid_count <= skid_count + 5'(skid_push) - 5'(skid_pop);
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        if (gather_valid && skid_write[i]) skid_live[i] <= gather_live;
+        else if (!engine_enabled(skid_engine[i])) skid_live[i] <= 1'b0;
+      end
       if (skid_push) skid_write <= {skid_write[SKID_DEPTH-2:0], skid_write[SKID_DEPTH-1]};
       if (skid_pop) skid_read <= {skid_read[SKID_DEPTH-2:0], skid_read[SKID_DEPTH-1]};
     end
@@ -461,9 +522,11 @@ module u3a_tunnel_if
   logic         skid_head_eop;
   logic [3:0]   skid_head_bytes;
   logic [2:0]   skid_head_engine;
+  logic         skid_head_mark;
 
   always_comb begin
     skid_head_data = '0;
+    skid_head_mark = 1'b0;
     skid_head_sop = 1'b0;
     skid_head_eop = 1'b0;
     skid_head_bytes = '0;
@@ -474,16 +537,22 @@ module u3a_tunnel_if
       skid_head_eop = skid_head_eop | (skid_eop[i] & skid_read[i]);
       skid_head_bytes = skid_head_bytes | (skid_bytes[i] & {4{skid_read[i]}});
       skid_head_engine = skid_head_engine | (skid_engine[i] & {3{skid_read[i]}});
+      skid_head_mark = skid_head_mark | (skid_live[i] & skid_read[i]);
     end
   end
 
+  assign skid_head_live = skid_head_mark & engine_enabled(skid_head_engine);
+
   // TUNNEL-OUT PORT REGISTER
+  logic       port_load;
+  logic [2:0] port_engine;
+
+  assign port_load = port_free & (skid_empty ? gather_valid & ~gather_drop : ~skid_head_drop);
+
   always_ff @(posedge clk) begin
     if (port_reset) tunnel_out_valid <= 1'b0;
-    else if (port_free) tunnel_out_valid <= gather_valid | ~skid_empty;
+    else if (port_free) tunnel_out_valid <= port_load;
   end
-
-  logic [2:0] port_engine;
 
   always_ff @(posedge clk) begin
     if (port_reset) begin
@@ -491,11 +560,21 @@ module u3a_tunnel_if
       tunnel_out_eop <= 1'b0;
       tunnel_out_bytes <= '0;
       port_engine <= '0;
-    end else if (port_free) begin
-      tunnel_out_sop <= skid_empty ? gather_sop : skid_head_sop;
-      tunnel_out_eop <= skid_empty ? gather_eop : skid_head_eop;
-      tunnel_out_bytes <= skid_empty ? gather_bytes : skid_head_bytes;
-      port_engine <= skid_empty ? gather_engine : skid_head_engine;
+      port_open <= 1'b0;
+      port_current <= 1'b0;
+    end else begin
+      if (port_free) begin
+        tunnel_out_sop <= skid_empty ? gather_sop : skid_head_sop;
+        tunnel_out_eop <= skid_empty ? gather_eop : skid_head_eop;
+        tunnel_out_bytes <= skid_empty ? gather_bytes : skid_head_bytes;
+        port_engine <= skid_empty ? gather_engine : skid_head_engine;
+      end
+      if (port_load) begin
+        port_open <= ~(skid_empty ? gather_eop : skid_head_eop);
+        port_current <= skid_empty ? gather_live : skid_head_live;
+      end else if (!engine_enabled(port_engine)) begin
+        port_current <= 1'b0;
+      end
     end
   end
 
@@ -509,7 +588,7 @@ module u3a_tunnel_if
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
       if (port_reset) tlp_sent[e] <= 1'b0;
-      else tlp_sent[e] <= port_transfer & tunnel_out_eop & port_engine == 3'(e);
+      else tlp_sent[e] <= port_transfer & tunnel_out_eop & port_current & port_engine == 3'(e);
     end
   end
 

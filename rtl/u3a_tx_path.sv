@@ -15,6 +15,7 @@ module u3a_tx_path
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]       in_bytes,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic             in_lost,
   output logic             credit_return,
   input  logic             peer_ready_seen,
   output logic             out_valid,
@@ -68,6 +69,7 @@ module u3a_tx_path
   logic [127:0] beat_data;
   logic         beat_sop;
   logic         beat_eop;
+  logic         beat_lost;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -79,6 +81,41 @@ module u3a_tx_path
       beat_data <= in_data;
       beat_sop <= in_sop;
       beat_eop <= in_eop;
+      beat_lost <= in_lost;
+    end
+  end
+
+  // LOST TLPS
+  // A TLP that failed its HEC is not written. Its beats give the units it would have
+  // taken, one for a header TLP and up to four for a data TLP.
+  logic       lost_start;
+  logic       lost_beat;
+  logic       lost_end;
+  logic       lost_active;
+  logic [4:0] lost_beats;                // payload beats so far, saturating
+  logic [4:0] lost_count;                // payload beats up to this one
+  logic [2:0] lost_units;
+
+  assign lost_start = beat_valid && beat_sop && beat_lost;
+  assign lost_beat = beat_valid && !beat_sop && lost_active;
+  assign lost_end = (lost_start || lost_beat) && beat_eop;
+  assign lost_count = lost_start ? 5'd0 : lost_beats + 5'(lost_beats != 5'd31);
+
+  always_comb begin
+    if (lost_count > 5'd12) lost_units = 3'd4;
+    else if (lost_count > 5'd8) lost_units = 3'd3;
+    else if (lost_count > 5'd4) lost_units = 3'd2;
+    else lost_units = 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lost_active <= 1'b0;
+    end else if (lost_start || lost_beat) begin
+      lost_active <= !beat_eop;
+    end
+    if (lost_start || lost_beat) begin
+      lost_beats <= lost_count;
     end
   end
 
@@ -91,6 +128,8 @@ module u3a_tx_path
   logic        tlp_last;
   logic [8:0]  beat_pointer;
   logic [5:0]  open_last_unit;           // last unit of the open packet
+  logic [6:0]  open_end_unit;            // unit after the open packet
+  logic        open_damaged;             // a data TLP of the open packet was lost
   logic [63:0] unit_bad;                 // verdict of the packet that ends at each unit
 
   logic        header_tlp;
@@ -104,9 +143,14 @@ module u3a_tx_path
   logic [2:0]  dropped_credits;
   logic [8:0]  written_beat;             // beats before this one are in the buffer
   logic        last_tlp_start;
+  logic        last_tlp_misplaced;
+  logic [6:0]  header_unit;
+  logic        lost_in_packet;
+  logic        lost_closes;
+  logic        packet_cut;
 
-  assign header_tlp = beat_valid && beat_sop && beat_data[31:28] == PDF_HEADER;
-  assign data_tlp = beat_valid && beat_sop && beat_data[31:28] != PDF_HEADER;
+  assign header_tlp = beat_valid && beat_sop && !beat_lost && beat_data[31:28] == PDF_HEADER;
+  assign data_tlp = beat_valid && beat_sop && !beat_lost && beat_data[31:28] != PDF_HEADER;
   assign payload_beat = beat_valid && !beat_sop && tlp_active;
   assign skip_beat = beat_valid && !beat_sop && tlp_skip;
   assign header_has_payload = beat_data[36:32] == TYPE_DP && beat_data[79:64] != 16'd0;
@@ -115,22 +159,44 @@ module u3a_tx_path
   assign write_payload = payload_beat;
   assign port_busy = write_header || write_payload;
 
-  assign dropped_credits = (data_tlp && !packet_open) ? data_tlp_credits(beat_data[15:8]) : 3'd0;
+  // A packet that lost a data TLP keeps its place and length and leaves with a bad
+  // verdict. A header TLP, or a lost one, that meets an open packet ends it first.
+  assign header_unit = packet_open ? open_end_unit : write_unit;
+  assign lost_in_packet = lost_end && packet_open;
+  assign lost_closes = lost_in_packet
+                    && (lost_count == 5'd0 || unit_distance(open_end_unit, write_unit) <= 7'(lost_units));
+  assign packet_cut = lost_closes || (header_tlp && packet_open);
+
+  always_comb begin
+    if (data_tlp && !packet_open) dropped_credits = data_tlp_credits(beat_data[15:8]);
+    else if (lost_end && (!packet_open || lost_count == 5'd0)) dropped_credits = lost_units;
+    else dropped_credits = 3'd0;
+  end
+
   assign written_beat = tlp_active ? beat_pointer : {write_unit, 2'b00};
   assign last_tlp_start = data_tlp && packet_open && beat_data[31:28] != PDF_DATA;
+  assign last_tlp_misplaced = write_unit != open_end_unit - 7'(data_tlp_credits(beat_data[15:8]));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_unit <= 7'd0;
       packet_open <= 1'b0;
+      open_damaged <= 1'b0;
       tlp_active <= 1'b0;
       tlp_skip <= 1'b0;
     end else begin
       if (header_tlp) begin
-        write_unit <= write_unit + 7'd1;
-        if (header_has_payload) begin
-          packet_open <= 1'b1;
-        end
+        write_unit <= header_unit + 7'd1;
+        packet_open <= header_has_payload;
+        open_damaged <= 1'b0;
+      end
+
+      if (lost_closes) begin
+        write_unit <= open_end_unit;
+        packet_open <= 1'b0;
+      end else if (lost_in_packet) begin
+        write_unit <= write_unit + 7'(lost_units);
+        open_damaged <= 1'b1;
       end
 
       if (data_tlp) begin
@@ -140,9 +206,11 @@ module u3a_tx_path
 
       if (payload_beat && beat_eop) begin
         tlp_active <= 1'b0;
-        write_unit <= beat_pointer[8:2] + 7'd1;
         if (tlp_last) begin
+          write_unit <= open_end_unit;
           packet_open <= 1'b0;
+        end else begin
+          write_unit <= beat_pointer[8:2] + 7'd1;
         end
       end
 
@@ -152,10 +220,13 @@ module u3a_tx_path
     end
 
     if (header_tlp) begin
-      open_last_unit <= write_unit[5:0] + 6'((beat_data[79:64] + 16'd63) >> 6);
+      open_last_unit <= header_unit[5:0] + 6'((beat_data[79:64] + 16'd63) >> 6);
+      open_end_unit <= header_unit + 7'd1 + 7'((beat_data[79:64] + 16'd63) >> 6);
     end
-    if (last_tlp_start) begin
-      unit_bad[open_last_unit] <= beat_data[31:28] == PDF_LAST_BAD;
+    if (packet_cut) begin
+      unit_bad[open_last_unit] <= 1'b1;
+    end else if (last_tlp_start) begin
+      unit_bad[open_last_unit] <= beat_data[31:28] == PDF_LAST_BAD || open_damaged || last_tlp_misplaced;
     end
     if (data_tlp) begin
       tlp_last <= beat_data[31:28] != PDF_DATA;
@@ -696,7 +767,7 @@ module u3a_tx_path
     buffer_we = port_busy;
     buffer_wdata = beat_data;
     if (write_header) begin
-      buffer_addr = {write_unit[5:0], 2'b00};
+      buffer_addr = {header_unit[5:0], 2'b00};
     end else if (write_payload) begin
       buffer_addr = beat_pointer[7:0];
     end else if (read_payload) begin
