@@ -8,6 +8,15 @@ files = ["tb/u3a_tb_pkg.sv", "tb/u3a_hub_model.sv", "tb/u3a_tunnel_model.sv", "t
 defines = ["FURTHER_RUNS"]
 plusargs = ["+test=oversize", "+test=header_backlog"]
 
+# REPAIR BENCH
+# The runs of the disable, bad HEC and acknowledge queue rules stand in a
+# testbench of their own beside the locked one.
+[[extra_bench]]
+top = "u3a_repair_tb"
+files = ["tb/u3a_tb_pkg.sv", "tb/u3a_repair_tb.sv"]
+plusargs = ["+test=disable_hub", "+test=disable_old_header", "+test=disable_tunnel", "+test=disable_readout",
+            "+test=bad_hec_headers", "+test=bad_hec_data", "+test=ack_stall", "+test=ack_stall_lbad"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
