@@ -11,6 +11,7 @@ NETLIST_WRITER = $(CHECK_PIN) $(PNR_EXE) -threads $(CHECK_THREADS) -no_init -exi
 EQUIV_CHECK = $(CHECK_PIN) tools/equiv.sh
 FOURSTATE_SIM = $(CHECK_PIN) tools/fourstate.sh
 SCANSHIFT_SIM = $(CHECK_PIN) tools/scanshift.sh
+REPAIR_SIM = $(CHECK_PIN) tools/repair_bench.sh
 
 # LAYOUT GATE
 LAYOUT_GATE = $(PNR_EXE) -threads 2 -exit
