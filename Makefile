@@ -347,7 +347,7 @@ SIGNOFF_RUN_1410 = signoff run signoff/tranas_u3a.toml
 OWN_CHECK = python3 scripts/own_check.py
 PLACED_ODB = $(RESULTS)/3_place.odb
 
-.PHONY: ci model place-gate
+.PHONY: ci model place-gate place-setup
 ci:
 	python3 -m pytest -q model tests/scripts
 	$(MAKE) -C formal proofs
@@ -363,6 +363,7 @@ ci:
 ci-layout:
 	$(MAKE) place
 	$(OWN_CHECK) place_gate$(PART_SUFFIX) -- $(MAKE) place-gate
+	$(OWN_CHECK) place_setup$(PART_SUFFIX) -- $(MAKE) place-setup
 	for grade in $(GRADES); do \
 		signoff run signoff/$$grade.toml --early $(PLACED_DEF) --out build/signoff/ci_early_$$grade || exit 1; \
 	done
@@ -391,7 +392,10 @@ ROUTE_GATE = python3 scripts/route_gate.py --clocks $(FINAL_REPORTS)/6_final_clo
 	$$(test -f $(FINAL_REPORTS)/5_4_eco_drc.rpt && echo --drc $(FINAL_REPORTS)/5_4_eco_drc.rpt)
 
 place-gate: $(PLACED_ODB)
-	PLACED_ODB=$(PLACED_ODB) PLACED_TIMING=$(REPORTS)/3_place_timing.txt $(LAYOUT_GATE) flow/place_gate.tcl
+	PLACED_ODB=$(PLACED_ODB) $(LAYOUT_GATE) flow/place_gate.tcl
+
+place-setup: $(PLACED_ODB)
+	PLACED_TIMING=$(REPORTS)/3_place_timing.txt $(LAYOUT_GATE) flow/place_setup.tcl
 
 # SIGN-OFF
 # Rebuilds the block to GDS and its views, runs the whole sign-off of each

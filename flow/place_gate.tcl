@@ -21,12 +21,3 @@ puts "clock gates $gates"
 if {$gates == 0} {
   error "the placed design holds no clock gate"
 }
-
-# SETUP AT PLACEMENT
-set report [open $::env(PLACED_TIMING) r]
-set wns [lindex [gets $report] 1]
-close $report
-puts "placed wns $wns ps"
-if {$wns < 0} {
-  error "placed setup slack is negative: $wns ps"
-}
