@@ -301,7 +301,7 @@ MACRO_MODELS = $(wildcard rtl/macros/*.sv)
 CELL_MODELS = $(CHECKS)/models/cells.v
 GATE_MODELS = $(CHECKS)/models/gates.v
 
-.PHONY: equiv fourstate scanshift
+.PHONY: equiv fourstate scanshift repair-bench
 equiv: $(CHECKS)/equiv/passed
 fourstate: $(CHECKS)/fourstate/passed
 scanshift: $(CHECKS)/scanshift/passed
@@ -327,6 +327,19 @@ $(CHECKS)/fourstate/passed: $(RTL_FILES) $(MACRO_MODELS) $(NETLIST) $(CELL_MODEL
 	FOURSTATE_DIR=$(CHECKS)/fourstate NETLIST=$(NETLIST) RTL="$(RTL_FILES)" MACROS="$(MACRO_MODELS)" \
 	CELLS=$(CELL_MODELS) GATES=$(GATE_MODELS) $(FOURSTATE_SIM)
 	touch $@
+
+# REPAIR BENCH
+# The sign-off counts the repair testbench only in coverage and mutants, so
+# its runs, listed once in signoff/common.toml, also run here as a test.
+REPAIR_TESTS = $(shell python3 -c 'import tomllib; config = tomllib.load(open("signoff/common.toml", "rb")); \
+	print(" ".join(run.removeprefix("+test=") for bench in config["extra_bench"] \
+	if bench["top"] == "u3a_repair_tb" for run in bench["plusargs"]))')
+REPAIR_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+
+repair-bench: $(CELL_MODELS) $(GATE_MODELS)
+	REPAIR_DIR=$(CHECKS)/repair RTL="$(RTL_FILES)" MACROS="$(MACRO_MODELS)" CELLS=$(CELL_MODELS) \
+	GATES=$(GATE_MODELS) BENCH="tb/u3a_tb_pkg.sv tb/u3a_repair_tb.sv" TESTS="$(REPAIR_TESTS)" \
+	PERIOD_NS=$(REPAIR_PERIOD_NS) $(REPAIR_SIM)
 
 $(CHECKS)/scanshift/passed: $(FINAL_NETLIST) $(MACRO_MODELS) $(CELL_MODELS) $(GATE_MODELS) \
 		tests/scanshift/u3a_scan_shift_tb.sv scripts/scan_summary.py tools/scanshift.sh
@@ -354,6 +367,8 @@ ci:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(SIGNOFF_RUN_1410) --only lock,design,bench --out build/signoff/ci_function_1410
 	$(SIGNOFF_RUN_8E) --only lock,design,bench --out build/signoff/ci_function_8e
+	$(OWN_CHECK) repair_bench -- $(MAKE) repair-bench
+	$(OWN_CHECK) repair_bench_8e -- $(MAKE) repair-bench-8e
 	$(MAKE) ci-layout
 	$(MAKE) ci-layout-8e
 	@echo "CI PASS"
@@ -431,6 +446,7 @@ signoff: views
 	$(OWN_CHECK) equivalence$(PART_SUFFIX) -- $(MAKE) equiv || failed=1; \
 	$(OWN_CHECK) fourstate$(PART_SUFFIX) -- $(MAKE) fourstate || failed=1; \
 	$(OWN_CHECK) scanshift$(PART_SUFFIX) -- $(MAKE) scanshift || failed=1; \
+	$(OWN_CHECK) repair_bench$(PART_SUFFIX) -- $(MAKE) repair-bench || failed=1; \
 	$(OWN_CHECK) hold_cells$(PART_SUFFIX) -- $(MAKE) hold-cells || failed=1; \
 	exit $$failed
 
