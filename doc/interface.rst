@@ -206,6 +206,16 @@ above zero. Then they are discarded up to their ``eop`` and not counted. A
 command word whose bits [10:8] are not zero counts as a bad command, and the
 second slot of a command beat is read only when ``bytes`` is 15.
 
+Each engine's answers, LGOOD and LBAD, wait for ``hub_out`` in a queue of 16
+and leave in the order of their verdicts. A hub that gets no answer resends
+its unacknowledged headers at each expiry of its retry timer, so behind a long
+``hub_out`` stall the answers to copies would pile up without bound. An answer
+to a resent copy is therefore dropped while another answer of the engine waits
+to be chosen for ``hub_out``, and an LBAD is dropped while another LBAD of the
+engine waits. The first answer to each accepted header is kept, and so is each
+LBAD that meets no waiting LBAD. With at most 8 headers unacknowledged by the
+hub the queue never fills, and an answer that finds it full is dropped.
+
 Every hub beat for an engine passes its ingress queue of 16 beats on the way
 to the receive buffer, and waits there while the buffer is read for
 ``tunnel_out``. A queue grows only in cycles when a hub beat arrives for the
@@ -364,6 +374,8 @@ TLP                    credits
 header TLP             1
 data TLP of n bytes    ``max(1, ceil(n/64))``, 4 for 256 bytes
 reserved PDF, n bytes  as a data TLP of n bytes
+bad HEC, b beats       1 for one beat, else
+                       ``max(1, ceil((b-1)/4))``
 ====================== =============================
 
 A maximum packet costs 17 credits. Both sides hold zero credits after reset.
@@ -382,6 +394,10 @@ port register. A unit can therefore count as read while ``hub_out_ready``
 holds all of its beats back, and a packet's last unit is freed once its CRC-32
 beat has been built inside the block, before that beat is transferred. The
 credit of a header TLP returns once the header has been read and acknowledged.
+The units of a packet that lost a data TLP on the way, the lost TLP's units
+included, are freed and returned in the same way. A lost TLP outside an open
+packet, and a lost header TLP, returns its credits at once (see Tunnel-in
+handling).
 
 Initial credits are pulses without a handshake, so each side sends them only
 after it has seen the other side's ready. The block sends its 64 initial
@@ -431,10 +447,27 @@ discarded in this way, whatever lengths they carry. A header TLP arrives
 only after the last data TLP of the packet before it on its path, so an
 oversize header TLP never meets an open packet.
 
+A TLP with a bad HEC was damaged on the way, and of its header fields only the
+HopID is used. The TLP is charged to the path of the engine that its HopID
+names, if that engine is enabled, and its beats give its kind and cost. A TLP
+of one beat is taken as a header TLP, and a longer one as a data TLP (see
+Path credits). A bad HEC whose error lies in the HopID field can therefore
+charge another path, or none.
+
+A data TLP lost in this way inside an open packet keeps its place in the
+buffer. The packet's later data TLPs land in their own units, and the packet
+leaves on ``hub_out`` whole, with its header's length and with its CRC-32
+inverted, as for a bad verdict. The payload bytes of the lost TLP are
+undefined. A packet whose lost TLP was its last ends when that TLP has been
+seen. A header TLP, or a lost TLP of one beat, that arrives while a packet of
+its path is open ends that packet in the same way first, since the packet's
+last data TLP was lost. So does a last data TLP that does not start where its
+header's length puts it.
+
 The far adapter cuts each packet into data TLPs by its header's length, so
 the data TLPs of a packet with a length of 1,024 or less add up to that
-length. A packet whose data TLPs do not is outside the protocol, and its
-engine's buffer and path credits are then undefined until a core reset or
+length. A packet whose data TLPs add up to more is outside the protocol, and
+its engine's buffer and path credits are then undefined until a core reset or
 until the engine is disabled and enabled again. Other engines are not
 affected. ``tunnel_in_ready`` is high whenever the block is out of
 reset, because the path credits guarantee buffer space. A TLP sent without
@@ -551,6 +584,25 @@ engine is disabled only together with its link and path, as for a core reset.
 An enabled engine leaves reset two core cycles after its ENABLE bit is
 written, before the response to the write leaves the ring node.
 
+No beat of adapter ``e`` and no TLP of engine ``e`` starts on a port later
+than the second core cycle after the write that clears bit ``e``. Beats and
+TLPs of the engine that were chosen or granted before, and still wait inside
+the block, are dropped. Two exceptions follow from the ports' rules:
+
+* A beat of adapter ``e`` that is on ``hub_out`` stays there until it is
+  transferred. It belongs to the old session, so the hub takes it before it
+  restarts its link of adapter ``e``. Once the write's response has left the
+  ring node, no other beat of the old session is left.
+* A TLP whose first beat is on ``tunnel_out`` is finished whole, with its own
+  payload, and the engine's receive path stays out of reset until the TLP has
+  left its buffer. The transport layer takes the rest of that TLP before it
+  restarts the path of engine ``e``.
+
+Path credits still owed for TLPs that the engine discarded while disabled are
+not sent once it is enabled again. The new session thus starts with exactly
+four LCRD of each type, 64 path credits, HSEQ zero on both sides and nothing
+of the old session.
+
 BIST
 ~~~~
 
@@ -587,6 +639,12 @@ header and data TLPs due together at the        header TLP first, then round
 tunnel arbiter                                  robin
 two ring requests to RING_NODE in flight        the second is answered with
                                                 error status
+ENABLE write that clears bit e while beats or   dropped, but for a beat on
+TLPs of engine e wait inside the block          hub_out and the rest of a TLP
+                                                whose first beat is on
+                                                tunnel_out
+resent copy of a header while an answer of its  copy discarded unanswered
+engine waits for hub_out
 =============================================== ===============================
 
 Resets
