@@ -31,6 +31,7 @@ SBY_SOURCES := ingress_bound.sv ../rtl/u3a_rx_path.sv ../rtl/u3a_pkg.sv
 # VARIANTS EXPECTED TO FAIL
 VARIANTS := spec_duplicate no_window early_verdict reset_alone lost_lcrd \
             refuse_oversize forward_oversize keep_oversize_credit copy_returns_credit \
+            queue_every_answer hub_restarts_first \
             bypass_ignores_list lrty_overtakes withdraw_beat early_unit_return \
             free_before_read resend_frees read_before_write free_last_unit \
             verdict_at_header no_fit
@@ -41,7 +42,7 @@ spec_duplicate.expect := liveness property "link returns to rest" violated
 
 no_window.source := link_messages.m
 no_window.edits := WINDOW_LIMIT=false
-no_window.expect := header accepted out of order or twice
+no_window.expect := answer queue overflow
 
 early_verdict.source := link_messages.m
 early_verdict.edits := VERDICT_WAITS=false
@@ -70,6 +71,14 @@ keep_oversize_credit.expect := every header slot has one owner
 copy_returns_credit.source := link_messages.m
 copy_returns_credit.edits := COPY_KEEPS_CREDIT=false
 copy_returns_credit.expect := every header slot has one owner
+
+queue_every_answer.source := link_messages.m
+queue_every_answer.edits := FILTER_ANSWERS=false
+queue_every_answer.expect := answer queue overflow
+
+hub_restarts_first.source := link_messages.m
+hub_restarts_first.edits := OLD_BEAT_TAKEN=false
+hub_restarts_first.expect := every header slot has one owner
 
 bypass_ignores_list.source := retry_pipeline.m
 bypass_ignores_list.edits := TRANSMIT_SIDE=false BYPASS_CHECKS_LIST=false

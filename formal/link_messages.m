@@ -5,7 +5,8 @@ const
   SLOTS: 4;             -- retry buffer entries
   CREDITS: 1;           -- header credits of each type after reset
   CHANNEL: 2;           -- packets and LRTY in flight from tx to rx
-  ACK_CHANNEL: 2;       -- LGOOD, LBAD and LCRD in flight from rx to tx
+  ACK_CHANNEL: 2;       -- LCRD in flight from rx to tx
+  ANSWERS: 4;           -- LGOOD and LBAD waiting or in flight, twice WINDOW
   TAGS: 8;              -- twice MODULUS, so an aliased HSEQ shows as a wrong tag
   CORE_RESETS: 1;
 
@@ -23,6 +24,8 @@ const
   DROP_OVERSIZE: true;  -- an accepted oversize header is dropped with its DPP
   OVERSIZE_LCRD: true;  -- its type-1 credit is returned at once
   COPY_KEEPS_CREDIT: true; -- a resent copy of it returns no credit
+  FILTER_ANSWERS: true; -- no copy answer queued behind another, no LBAD behind an LBAD
+  OLD_BEAT_TAKEN: true; -- the hub takes the old hub_out beat before its link restarts
 
 type
   Seq: 0..MODULUS-1;
@@ -34,6 +37,8 @@ type
   ListCount: 0..2*CREDITS;
   StreamIndex: 0..CHANNEL-1;
   StreamCount: 0..CHANNEL;
+  AnswerIndex: 0..ANSWERS-1;
+  AnswerCount: 0..ANSWERS;
   Kind: enum { HEADER, PAYLOAD, LRTY, LGOOD, LBAD, LCRD };
   Verdict: enum { AWAITED, GOOD, BAD, SENT_EARLY };
 
@@ -41,7 +46,7 @@ type
     kind: Kind;
     seq: Seq;               -- HEADER, LGOOD
     ctype: CreditType;      -- HEADER, LCRD
-    tag: Tag;               -- HEADER
+    tag: Tag;               -- HEADER, and first LGOOD
     oversize: boolean;      -- HEADER, DP header longer than 1,024 bytes
     bad: boolean;           -- PAYLOAD sent with its CRC-32 inverted
   end;
@@ -68,6 +73,7 @@ type
     payload_due: boolean;
     payload_bad: boolean;
     next_tag: Tag;
+    heard: Tag;             -- tag of the last first LGOOD taken
   end;
 
   Pending: record
@@ -89,6 +95,8 @@ type
     lcrd_due: array [CreditType] of ListCount;  -- an extra LCRD shows as an ownership fault
     accept_tag: Tag;
     deliver_tag: Tag;
+    answer_count: AnswerCount;
+    answers: array [AnswerIndex] of Message;
   end;
 
 var
@@ -138,18 +146,51 @@ begin
   end;
 end;
 
-procedure send_command(k: Kind; seq: Seq; t: CreditType);
+procedure send_lcrd(t: CreditType);
 var m: Message;
 begin
   undefine m;
-  m.kind := k;
-  if k = LGOOD then
-    m.seq := seq;
-  end;
-  if k = LCRD then
-    m.ctype := t;
-  end;
+  m.kind := LCRD;
+  m.ctype := t;
   push(acks, m);
+end;
+
+function lbad_waits(): boolean;
+begin
+  return exists i: AnswerIndex do
+    i < rx.answer_count & rx.answers[i].kind = LBAD
+  endexists;
+end;
+
+procedure pop_answer();
+begin
+  for i: AnswerIndex do
+    if i < rx.answer_count - 1 then
+      rx.answers[i] := rx.answers[i + 1];
+    end;
+  end;
+  rx.answer_count := rx.answer_count - 1;
+  undefine rx.answers[rx.answer_count];
+end;
+
+procedure answer(k: Kind; seq: Seq; copy: boolean);
+var m: Message;
+begin
+  if !FILTER_ANSWERS | rx.answer_count = 0 | (!copy & (k = LGOOD | !lbad_waits())) then
+    if rx.answer_count = ANSWERS then
+      error "answer queue overflow";
+    end;
+    undefine m;
+    m.kind := k;
+    if k = LGOOD then
+      m.seq := seq;
+    end;
+    if !copy & k = LGOOD then
+      m.tag := rx.accept_tag;
+    end;
+    rx.answers[rx.answer_count] := m;
+    rx.answer_count := rx.answer_count + 1;
+  end;
 end;
 
 procedure start_retry();
@@ -190,6 +231,7 @@ begin
   tx.resent := 0;
   tx.payload_due := false;
   tx.next_tag := 0;
+  tx.heard := 0;
 end;
 
 procedure reset_rx();
@@ -205,6 +247,7 @@ begin
   end;
   rx.accept_tag := 0;
   rx.deliver_tag := 0;
+  rx.answer_count := 0;
 end;
 
 procedure reset_link();
@@ -293,12 +336,28 @@ begin
   end_walk_if_done();
 end;
 
+-- The first LGOOD of each header carries the count of headers accepted up to
+-- it, so answers that overtake each other show as a count that goes back.
+-- An LGOOD that frees a header also moves the count past it, because every
+-- first LGOOD still to come belongs to a later header.
+procedure hear(m: Message);
+begin
+  if !isundefined(m.tag) then
+    if (tx.heard + TAGS - m.tag) % TAGS < SLOTS then
+      error "answer out of order";
+    end;
+    tx.heard := m.tag;
+  end;
+end;
+
 -- A header freed during a walk is not sent again.
 rule "receive LGOOD"
-  acks.count > 0 & acks.slot[0].kind = LGOOD
+  rx.answer_count > 0 & rx.answers[0].kind = LGOOD
 ==>
 begin
-  if tx.unacked > 0 & acks.slot[0].seq = tx.oldest then
+  hear(rx.answers[0]);
+  if tx.unacked > 0 & rx.answers[0].seq = tx.oldest then
+    tx.heard := (tx.buffer[tx.oldest].tag + 1) % TAGS;
     undefine tx.buffer[tx.oldest];
     tx.oldest := (tx.oldest + 1) % MODULUS;
     tx.unacked := tx.unacked - 1;
@@ -307,18 +366,18 @@ begin
     end;
     end_walk_if_done();
   end;
-  pop(acks);
+  pop_answer();
 end;
 
 -- An LBAD during a walk starts the walk again from the oldest header.
 rule "receive LBAD"
-  acks.count > 0 & acks.slot[0].kind = LBAD
+  rx.answer_count > 0 & rx.answers[0].kind = LBAD
 ==>
 begin
   if tx.unacked > 0 then
     start_retry();
   end;
-  pop(acks);
+  pop_answer();
 end;
 
 rule "receive LCRD"
@@ -332,10 +391,15 @@ begin
   pop(acks);
 end;
 
-rule "lose command"
-  acks.count > 0
-  & ((LOSE_COMMANDS & acks.slot[0].kind != LCRD)
-     | (LOSE_LCRD & acks.slot[0].kind = LCRD))
+rule "lose answer"
+  LOSE_COMMANDS & rx.answer_count > 0
+==>
+begin
+  pop_answer();
+end;
+
+rule "lose LCRD"
+  LOSE_LCRD & acks.count > 0
 ==>
 begin
   pop(acks);
@@ -344,7 +408,7 @@ end;
 -- RECEIVER
 procedure refuse(m: Message);
 begin
-  send_command(LBAD, 0, 1);
+  answer(LBAD, 0, false);
   rx.waiting := true;
   rx.discarding := m.ctype = 1;
 end;
@@ -358,9 +422,9 @@ begin
   if rx.count = 2 * CREDITS then
     error "header without a credit";
   end;
-  send_command(LGOOD, m.seq, 1);
   rx.expected := (rx.expected + 1) % MODULUS;
   rx.accept_tag := (rx.accept_tag + 1) % TAGS;
+  answer(LGOOD, m.seq, false);
   if m.oversize & DROP_OVERSIZE then
     rx.discarding := true;
     if OVERSIZE_LCRD then
@@ -393,7 +457,7 @@ end;
 
 ruleset corrupt: boolean do
   rule "receive header"
-    data.count > 0 & data.slot[0].kind = HEADER & !full(acks, ACK_CHANNEL)
+    data.count > 0 & data.slot[0].kind = HEADER
   ==>
   var gap: Seq;
   begin
@@ -409,7 +473,7 @@ ruleset corrupt: boolean do
       elsif gap = 0 & (ACK_OVERSIZE | !m.oversize) then
         accept(m);
       elsif DUPLICATE_GOOD & gap >= MODULUS - WINDOW then
-        send_command(LGOOD, m.seq, 1);
+        answer(LGOOD, m.seq, true);
         rx.discarding := m.ctype = 1;
         if m.oversize & !COPY_KEEPS_CREDIT then
           rx.lcrd_due[1] := rx.lcrd_due[1] + 1;
@@ -505,17 +569,42 @@ ruleset t: CreditType do
   ==>
   begin
     rx.lcrd_due[t] := rx.lcrd_due[t] - 1;
-    send_command(LCRD, 0, t);
+    send_lcrd(t);
   end;
 end;
 
 -- CORE RESET
+-- This is also the engine disabled and enabled again, with the hub link
+-- restarted. The block holds the beat presented on hub_out across the
+-- disable, here the oldest answer or else the newest LCRD. Unless the hub
+-- takes it before its link restarts, it reaches the new session.
 rule "core reset"
   resets_left > 0
 ==>
+var presented: Message;
 begin
+  undefine presented;
+  if NEIGHBOR_RESET & !OLD_BEAT_TAKEN & ENGINE_RECEIVES then
+    if rx.answer_count > 0 then
+      presented := rx.answers[0];
+    elsif acks.count > 0 then
+      presented := acks.slot[acks.count - 1];
+    end;
+  elsif NEIGHBOR_RESET & !OLD_BEAT_TAKEN & data.count > 0 then
+    presented := data.slot[data.count - 1];
+  end;
   if NEIGHBOR_RESET then
     reset_link();
+    if !isundefined(presented.kind) then
+      if presented.kind = LCRD then
+        push(acks, presented);
+      elsif ENGINE_RECEIVES then
+        rx.answers[0] := presented;
+        rx.answer_count := 1;
+      else
+        push(data, presented);
+      end;
+    end;
   elsif ENGINE_RECEIVES then
     reset_rx();
   else
@@ -579,6 +668,7 @@ invariant "HSEQ of rx and tx aligned"
 -- there through the reset, but every state is reachable with the reset spent.
 liveness "link returns to rest"
   tx.unacked = 0 & !tx.payload_due & data.count = 0 & acks.count = 0
+  & rx.answer_count = 0
   & rx.count = 0 & tx.credits[1] = CREDITS & tx.credits[2] = CREDITS;
 
 -- COVERAGE
@@ -586,7 +676,7 @@ cover "HSEQ wraps"
   tx.next_tag = MODULUS + 1;
 
 cover "LGOOD meets the retry walk"
-  tx.retry = RESEND & tx.resent > 0 & acks.count > 0 & acks.slot[0].kind = LGOOD;
+  tx.retry = RESEND & tx.resent > 0 & rx.answer_count > 0 & rx.answers[0].kind = LGOOD;
 
 cover "both header types unacknowledged"
   tx.unacked = 2 & tx.credits[1] = 0 & tx.credits[2] = 0;
@@ -602,7 +692,7 @@ cover "retry due while a DPP is still being sent"
   tx.retry = LRTY_DUE & tx.payload_due;
 
 cover "LGOOD arrives while a DPP is still due"
-  tx.payload_due & acks.count > 0 & acks.slot[0].kind = LGOOD;
+  tx.payload_due & rx.answer_count > 0 & rx.answers[0].kind = LGOOD;
 
 -- Both need an oversize header to be accepted. An unreached cover ends the run
 -- before the liveness check, so they are met at once when none is accepted.
@@ -615,3 +705,14 @@ cover "resent copy of an oversize header"
   ACK_OVERSIZE ->
   (data.count > 0 & data.slot[0].kind = HEADER & data.slot[0].oversize & !rx.waiting
    & (data.slot[0].seq + MODULUS - rx.expected) % MODULUS >= MODULUS - WINDOW);
+
+cover "copy arrives while an answer waits"
+  data.count > 0 & data.slot[0].kind = HEADER & !rx.waiting & rx.answer_count > 0
+  & (data.slot[0].seq + MODULUS - rx.expected) % MODULUS >= MODULUS - WINDOW;
+
+cover "header arrives while an LBAD waits"
+  data.count > 0 & data.slot[0].kind = HEADER & !rx.waiting & lbad_waits();
+
+-- Without answers to copies the queue holds at most three.
+cover "answer queue full"
+  DUPLICATE_GOOD -> rx.answer_count = ANSWERS;

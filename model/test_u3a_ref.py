@@ -252,6 +252,83 @@ def test_receiver_stray_data_and_bad_payload():
     assert receiver.link_errors == 2
 
 
+# ANSWER QUEUE
+
+def test_answers_leave_in_verdict_order():
+    receiver = ref.LinkReceiver()
+    queue = ref.AnswerQueue()
+    beats = hub_packet(0) + hub_packet(1, 32, 1) + hub_packet(7)
+    for beat in beats:
+        queue.take(receiver.receive(beat))
+    sent = [queue.send() for _ in range(4)]
+    assert sent == [ref.command_word(ref.LGOOD, 0), ref.command_word(ref.LGOOD, 1),
+                    ref.command_word(ref.LBAD, 0), None]
+
+
+def test_copy_answer_only_into_an_empty_queue():
+    receiver = ref.LinkReceiver()
+    queue = ref.AnswerQueue()
+    for hseq in range(3):
+        assert queue.take(receiver.receive(hub_packet(hseq)[0]))
+    assert not queue.take(receiver.receive(hub_packet(1)[0]))
+    assert len(queue.waiting) == 3
+    for _ in range(3):
+        queue.send()
+    assert queue.take(receiver.receive(hub_packet(1)[0]))
+    assert queue.send() == ref.command_word(ref.LGOOD, 1)
+
+
+def test_second_lbad_dropped_while_one_waits():
+    receiver = ref.LinkReceiver()
+    queue = ref.AnswerQueue()
+    assert queue.take(receiver.receive(hub_packet(3)[0]))
+    receiver.receive(ref.command_beat([ref.command_word(ref.LRTY, 0)]))
+    assert not queue.take(receiver.receive(hub_packet(2)[0]))
+    assert queue.waiting == [(ref.LBAD, 0)]
+    queue.send()
+    receiver.receive(ref.command_beat([ref.command_word(ref.LRTY, 0)]))
+    assert queue.take(receiver.receive(hub_packet(2)[0]))
+    assert receiver.header_errors == 3
+
+
+def test_answer_queue_through_stalled_hub_out():
+    # The hub keeps eight headers unacknowledged and its timer resends them all while
+    # hub_out takes no answer.
+    hub = ref.LinkTransmitter(retry_timeout=16)
+    receiver = ref.LinkReceiver()
+    queue = ref.AnswerQueue()
+    for _ in range(8):
+        hub.credit(2)
+    beats = []
+    for fill in range(8):
+        beats += hub.send(ref.make_header(ref.TYPE_TP, fill=fill))
+    for _ in range(5):
+        for beat in beats:
+            queue.take(receiver.receive(beat))
+        assert len(queue.waiting) == 8
+        beats = hub.tick(16)
+    assert receiver.expected_seq == 8 and receiver.header_errors == 0
+
+    # Once hub_out moves, every header is acknowledged in order
+    while queue.waiting:
+        hub.command(*ref.decode_command(queue.send())[1:])
+    assert hub.unacked == [] and hub.link_errors == 0
+
+
+def test_answer_queue_bound():
+    queue = ref.AnswerQueue()
+    assert queue.offer(ref.LGOOD, 5, copy=True)
+    for hseq in range(8):
+        assert queue.offer(ref.LGOOD, hseq)
+    assert queue.offer(ref.LBAD, 0)
+    assert not queue.offer(ref.LBAD, 0) and not queue.offer(ref.LGOOD, 3, copy=True)
+    assert len(queue.waiting) == 10 < ref.AnswerQueue.DEPTH
+    for hseq in range(6):
+        queue.offer(ref.LGOOD, hseq)
+    with pytest.raises(ValueError):
+        queue.offer(ref.LGOOD, 6)
+
+
 # ENGINE TRANSMIT SIDE
 
 def test_transmit_needs_credits_and_numbers_headers():
@@ -504,7 +581,8 @@ def test_tunnel_oversize_header_is_dropped_with_its_data(length):
         assert skipped == [event for tlp in tlps[1:] for event in (("skip", 1), ("credit", 1, tlp.credits))]
         assert tunnel.tunnel_drops == 1
     else:
-        assert events == [("header", 1, header)] + [("data", 1, tlp) for tlp in tlps[1:]]
+        ends = [("end", 1, True)] if length else []
+        assert events == [("header", 1, header)] + [("data", 1, tlp) for tlp in tlps[1:]] + ends
         assert tunnel.tunnel_drops == 0
     assert not tunnel.packet_open[1]
 
@@ -513,7 +591,7 @@ def test_tunnel_oversize_header_is_dropped_with_its_data(length):
     events = []
     for tlp in next_tlps:
         events += tunnel.receive(tlp)
-    assert events == [("header", 1, next_header)] + [("data", 1, tlp) for tlp in next_tlps[1:]]
+    assert events == [("header", 1, next_header)] + [("data", 1, tlp) for tlp in next_tlps[1:]] + [("end", 1, True)]
 
 
 def test_tunnel_oversize_headers_back_to_back():
@@ -541,9 +619,144 @@ def test_tunnel_oversize_like_reserved_pdf():
     assert tunnel.receive(ref.header_tlp(header, 18)) == tunnel.receive(reserved) == [("drop", 2), ("credit", 2, 1)]
     assert tunnel.tunnel_drops == 2
 
-    # No credit comes back for a bad HEC or an unknown HopID
+    # A bad HEC returns the credit of a header TLP, an unknown HopID none
     damaged = ref.header_tlp(header, 18)
     damaged.beats[0] ^= 1
-    assert tunnel.receive(damaged) == [("drop", 2)]
+    assert tunnel.receive(damaged) == [("drop", 2), ("credit", 2, 1)]
     assert tunnel.receive(ref.header_tlp(header, 99)) == [("drop", None)]
     assert tunnel.tunnel_drops == 4
+
+
+# TUNNEL TLPS WITH A BAD HEC
+
+def damage(tlp, hopid=None):
+    # Flips a HEC bit, and with hopid also rewrites the HopID as a corrupted header would show it.
+    word = tlp.beats[0] & 0xFFFFFFFF
+    if hopid is not None:
+        word = ref.tlp_header((word >> 28) & 0xF, hopid, (word >> 8) & 0xFF)
+    tlp.beats[0] = (tlp.beats[0] & ~0xFFFFFFFF) | (word ^ 1)
+    return tlp
+
+
+def receive_all(tunnel, tlps):
+    events = []
+    for tlp in tlps:
+        events += tunnel.receive(tlp)
+    return events
+
+
+def credits_of(events):
+    return sum(event[2] for event in events if event[0] == "credit")
+
+
+@pytest.mark.parametrize("length,credits", [(1, 1), (16, 1), (17, 1), (64, 1), (65, 2), (200, 4), (256, 4)])
+def test_lost_data_tlp_credits_from_its_beats(length, credits):
+    tlp = ref.data_tlps(bytes(length), 19)[0]
+    assert ref.lost_tlp_credits(len(tlp.beats)) == tlp.credits == credits
+    damaged = damage(ref.data_tlps(bytes(length), 19)[0])
+    damaged.beats[0] ^= 0xFF00  # the length field is not trusted
+    tunnel = ref.TunnelReceiver()
+    assert tunnel.receive(damaged) == [("drop", 3), ("credit", 3, credits)]
+    assert tunnel.tunnel_drops == 1
+
+
+def test_lost_tlp_of_unknown_or_disabled_engine():
+    # An unknown HopID returns nothing, a disabled engine the credits of the length field
+    tunnel = ref.TunnelReceiver(enabled=[True, True, False, True, True])
+    assert tunnel.receive(damage(ref.header_tlp(0, 99))) == [("drop", None)]
+    assert tunnel.receive(damage(ref.header_tlp(0, 18))) == [("drop", 2), ("credit", 2, 1)]
+    assert tunnel.receive(damage(ref.data_tlps(bytes(256), 18)[0])) == [("drop", 2), ("credit", 2, 4)]
+    assert tunnel.tunnel_drops == 3
+
+
+def test_lost_header_tlp_ends_an_open_packet():
+    tunnel = ref.TunnelReceiver()
+    header, tlps = tunnel_packet(600, 16, 5)
+    events = receive_all(tunnel, tlps[:-1])
+    assert tunnel.packet_open[0]
+    following = ref.header_tlp(ref.make_header(ref.TYPE_TP), 16)
+    assert tunnel.receive(damage(following)) == [("drop", 0), ("credit", 0, 1), ("end", 0, False)]
+    assert not tunnel.packet_open[0]
+
+
+def test_last_tlp_out_of_place_ends_its_packet_bad():
+    # A data TLP that vanished without a trace, such as one with a HopID error
+    tunnel = ref.TunnelReceiver()
+    header, tlps = tunnel_packet(1024, 16, 7)
+    events = receive_all(tunnel, tlps[:2] + tlps[3:])
+    assert events[-1] == ("end", 0, False)
+
+
+def test_lost_header_tlp():
+    tunnel = ref.TunnelReceiver()
+    header, tlps = tunnel_packet(600, 16, 5)
+    damage(tlps[0])
+    events = receive_all(tunnel, tlps)
+    assert events[:2] == [("drop", 0), ("credit", 0, 1)]
+    assert [event[0] for event in events[2:]] == ["skip", "credit"] * 3
+    assert credits_of(events) == ref.packet_credits(600)
+    assert tunnel.tunnel_drops == 1 and not tunnel.packet_open[0]
+
+
+def test_lost_data_tlp_inside_its_packet():
+    tunnel = ref.TunnelReceiver()
+    header, tlps = tunnel_packet(1024, 20, 6)
+    damage(tlps[2])
+    events = receive_all(tunnel, tlps)
+    assert events == [("header", 4, header), ("data", 4, tlps[1]), ("drop", 4), ("lost", 4, 4),
+                      ("data", 4, tlps[3]), ("data", 4, tlps[4]), ("end", 4, False)]
+    assert credits_of(events) == 0 and tunnel.tunnel_drops == 1
+
+    # Its units go back with the packet once read and acknowledged
+    units = ref.TransmitUnits()
+    index = units.arrive(tlps)
+    units.read(index, 17)
+    assert units.take_returns() == 0
+    units.acknowledge(index)
+    assert units.take_returns() == 17
+
+    # The next packet is not touched by the loss
+    next_header, next_tlps = tunnel_packet(64, 20, 7)
+    assert receive_all(tunnel, next_tlps) == [("header", 4, next_header), ("data", 4, next_tlps[1]),
+                                              ("end", 4, True)]
+
+
+def test_lost_last_data_tlp_ends_its_packet():
+    tunnel = ref.TunnelReceiver()
+    header, tlps = tunnel_packet(300, 17, 8)
+    damage(tlps[-1])
+    events = receive_all(tunnel, tlps)
+    assert events == [("header", 1, header), ("data", 1, tlps[1]), ("drop", 1), ("lost", 1, 1), ("end", 1, False)]
+    assert not tunnel.packet_open[1]
+    next_header, next_tlps = tunnel_packet(0, 17)
+    assert receive_all(tunnel, next_tlps) == [("header", 1, next_header)]
+
+
+def test_header_ends_packet_whose_last_tlp_went_astray():
+    tunnel = ref.TunnelReceiver()
+    header, tlps = tunnel_packet(512, 18, 9)
+    damage(tlps[-1], hopid=99)
+    events = receive_all(tunnel, tlps)
+    assert events[-1] == ("drop", None) and tunnel.packet_open[2]
+    next_header, next_tlps = tunnel_packet(16, 18, 10)
+    assert receive_all(tunnel, next_tlps) == [("end", 2, False), ("header", 2, next_header),
+                                              ("data", 2, next_tlps[1]), ("end", 2, True)]
+
+
+# ENGINE ENABLE
+
+def test_disabled_engine_drops_tunnel_tlps_with_their_credits():
+    tunnel = ref.TunnelReceiver()
+    header, tlps = tunnel_packet(700, 19, 11)
+    assert receive_all(tunnel, tlps[:2]) == [("header", 3, header), ("data", 3, tlps[1])]
+    tunnel.set_enabled(3, False)
+    assert not tunnel.packet_open[3]
+    events = receive_all(tunnel, tlps[2:])
+    assert events == [("drop", 3), ("credit", 3, 4), ("drop", 3), ("credit", 3, 3)]
+    assert tunnel.tunnel_drops == 2
+
+    # Enabled again, the path starts with no open packet
+    tunnel.set_enabled(3, True)
+    assert receive_all(tunnel, tlps[2:]) == [("skip", 3), ("credit", 3, 4), ("skip", 3), ("credit", 3, 3)]
+    next_header, next_tlps = tunnel_packet(32, 19, 12)
+    assert receive_all(tunnel, next_tlps)[-1] == ("end", 3, True)

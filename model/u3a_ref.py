@@ -233,6 +233,18 @@ def packet_tlps(header, payload, hopid, good=True):
     return [header_tlp(header, hopid)] + data_tlps(payload, hopid, good)
 
 
+def data_units(length):
+    full, rest = divmod(length, TLP_PAYLOAD)
+    return full * data_tlp_credits(TLP_PAYLOAD) + (data_tlp_credits(rest) if rest else 0)
+
+
+def lost_tlp_credits(beats):
+    """Credits of a TLP whose HEC failed, counted from its beats since its length is not trusted."""
+    if beats == 1:
+        return 1
+    return max(1, math.ceil((beats - 1) / 4))
+
+
 def packet_credits(length):
     return sum(tlp.credits for tlp in packet_tlps(make_header(TYPE_DP, length), bytes(length), 0))
 
@@ -349,6 +361,41 @@ class LinkReceiver:
         if not good:
             self.bad_payloads = min(255, self.bad_payloads + 1)
         return [("verdict", good)]
+
+
+class AnswerQueue:
+    """LGOOD and LBAD of one engine waiting for hub_out, sent in the order of their verdicts."""
+
+    DEPTH = 16
+
+    def __init__(self):
+        self.waiting = []
+
+    def offer(self, code, hseq, copy=False):
+        # Answers to copies and repeated LBADs are dropped while others wait, so the copies
+        # that a hub's timer sends during a hub_out stall cannot fill the queue.
+        if copy and self.waiting:
+            return False
+        if code == LBAD and any(waiting == LBAD for waiting, _ in self.waiting):
+            return False
+        if len(self.waiting) == self.DEPTH:
+            raise ValueError("answer queue overflow")
+        self.waiting.append((code, hseq))
+        return True
+
+    def take(self, events):
+        """Queues the reply among a LinkReceiver's events. Returns whether it was queued."""
+        copy = any(event[0] == "copy" for event in events)
+        for event in events:
+            if event[0] == "reply":
+                return self.offer(event[1], event[2], copy)
+        return False
+
+    def send(self):
+        if not self.waiting:
+            return None
+        code, hseq = self.waiting.pop(0)
+        return command_word(code, hseq)
 
 
 # ENGINE TRANSMIT SIDE
@@ -479,36 +526,90 @@ class TransmitUnits:
 class TunnelReceiver:
     """HopID routing, TLP drops and packet tracking of the tunnel input, one open packet per path."""
 
-    def __init__(self, hopids=None):
+    def __init__(self, hopids=None, enabled=None):
         self.hopids = hopids if hopids is not None else [16 + engine for engine in range(ENGINES)]
-        self.packet_open = [False] * len(self.hopids)
+        self.enabled = list(enabled) if enabled is not None else [True] * len(self.hopids)
+        self.units_due = [None] * len(self.hopids)  # data units the open packet still expects
+        self.damaged = [False] * len(self.hopids)
         self.tunnel_drops = 0
+
+    @property
+    def packet_open(self):
+        return [units is not None for units in self.units_due]
+
+    def set_enabled(self, engine, enabled):
+        self.enabled[engine] = enabled
+        self.units_due[engine] = None
+        self.damaged[engine] = False
 
     def receive(self, tlp):
         word = tlp.beats[0]
         fields = decode_tlp_header(word & 0xFFFFFFFF)
         pdf = fields["pdf"]
-        credits = 1 if pdf == PDF_HEADER else data_tlp_credits(fields["length"])
         engine = self.hopids.index(fields["hopid"]) if fields["hopid"] in self.hopids else None
         header = (word >> 32) & ((1 << 96) - 1)
         usable = PDF_HEADER <= pdf <= PDF_LAST_BAD and not (pdf == PDF_HEADER and oversize(header))
 
+        # Bad HEC
+        # A disabled engine returns the credits of every TLP from its length field.
+        credits = 1 if pdf == PDF_HEADER else data_tlp_credits(fields["length"])
+        if not fields["hec_good"]:
+            self._count_drop()
+            if engine is None:
+                return [("drop", engine)]
+            if not self.enabled[engine]:
+                return [("drop", engine), ("credit", engine, credits)]
+            return [("drop", engine)] + self._lose(engine, len(tlp.beats))
+
         # Counted drops
-        if not fields["hec_good"] or engine is None or not usable:
-            self.tunnel_drops = min(0xFFFF, self.tunnel_drops + 1)
-            if fields["hec_good"] and engine is not None:
+        if engine is None or not usable or not self.enabled[engine]:
+            self._count_drop()
+            if engine is not None:
                 return [("drop", engine), ("credit", engine, credits)]
             return [("drop", engine)]
 
         # Header and data TLPs
         if pdf == PDF_HEADER:
-            self.packet_open[engine] = header_length(header) > 0
-            return [("header", engine, header)]
-        if not self.packet_open[engine]:
+            events = self._end(engine)
+            if header_length(header) > 0:
+                self.units_due[engine] = data_units(header_length(header))
+                self.damaged[engine] = False
+            return events + [("header", engine, header)]
+        if self.units_due[engine] is None:
             return [("skip", engine), ("credit", engine, credits)]
-        if pdf != PDF_DATA:
-            self.packet_open[engine] = False
-        return [("data", engine, tlp)]
+        self.units_due[engine] -= credits
+        if pdf == PDF_DATA:
+            return [("data", engine, tlp)]
+        # A last TLP out of place shows a data TLP that went astray without a trace
+        good = pdf == PDF_LAST_GOOD and not self.damaged[engine] and self.units_due[engine] == 0
+        self.units_due[engine] = None
+        return [("data", engine, tlp), ("end", engine, good)]
+
+    def _count_drop(self):
+        self.tunnel_drops = min(0xFFFF, self.tunnel_drops + 1)
+
+    def _lose(self, engine, beats):
+        # A lost data TLP keeps its place in the open packet, and its units go back with the
+        # packet's once read and acknowledged.
+        # A lost header TLP meeting an open packet shows that the packet's last data TLP was
+        # lost too, so it ends that packet.
+        units = lost_tlp_credits(beats)
+        if beats == 1:
+            return [("credit", engine, units)] + self._end(engine)
+        if self.units_due[engine] is None:
+            return [("credit", engine, units)]
+        self.damaged[engine] = True
+        self.units_due[engine] -= units
+        events = [("lost", engine, units)]
+        if self.units_due[engine] <= 0:
+            events += self._end(engine)
+        return events
+
+    def _end(self, engine):
+        if self.units_due[engine] is None:
+            return []
+        self.units_due[engine] = None
+        return [("end", engine, False)]
 
 
 def initial_header_credits():
