@@ -449,10 +449,11 @@ oversize header TLP never meets an open packet.
 
 A TLP with a bad HEC was damaged on the way, and of its header fields only the
 HopID is used. The TLP is charged to the path of the engine that its HopID
-names, if that engine is enabled, and its beats give its kind and cost. A TLP
-of one beat is taken as a header TLP, and a longer one as a data TLP (see
-Path credits). A bad HEC whose error lies in the HopID field can therefore
-charge another path, or none.
+names. For an enabled engine its beats give its kind and cost. A TLP of one
+beat is taken as a header TLP, and a longer one as a data TLP (see Path
+credits). A disabled engine returns the credits that its length field gives,
+as for its other TLPs. A bad HEC whose error lies in the HopID field can
+therefore charge another path, or none.
 
 A data TLP lost in this way inside an open packet keeps its place in the
 buffer. The packet's later data TLPs land in their own units, and the packet
