@@ -990,6 +990,189 @@ module u3a_repair_tb;
     if (drops != 4) fail_run($sformatf("TUNNEL_DROPS %0d after 4 lost data TLPs", drops));
   endtask
 
+  // BAD HEC ON EVERY ENGINE
+  // The damage moves between the header fields, because a lost TLP must be
+  // judged by its HopID and its beats alone.
+  function automatic void damage(tlp t, int position);
+    t.beats[0][position] = ~t.beats[0][position];
+  endfunction
+
+  // Queues the TLPs of a list on their path and gives their cost.
+  function automatic int queue_tlps(ref tlp list[$]);
+    int credits = 0;
+    foreach (list[i]) begin
+      tunnel_stream.push_back(list[i]);
+      credits += list[i].credits;
+    end
+    return credits;
+  endfunction
+
+  task automatic check_whole(int e, received r, packet p, int hseq, string what);
+    check_received(e, r, p, hseq, what);
+    foreach (p.beats[i])
+      if (r.beats[i] != p.beats[i]) fail_run($sformatf("%s: adapter %0d payload beat %0d differs", what, e, i));
+    if (p.length > 0 && r.crc != p.crc_sent)
+      fail_run($sformatf("%s: adapter %0d CRC-32 %h, expected %h", what, e, r.crc, p.crc_sent));
+  endtask
+
+  // The beats of the lost TLP are undefined, and the CRC-32 beat is the
+  // inverse of the good one for the beats that left.
+  task automatic check_damaged(int e, received r, packet p, int hseq, int lost, string what);
+    logic [31:0] state = 32'hFFFF_FFFF;
+    check_received(e, r, p, hseq, what);
+    foreach (p.beats[i]) begin
+      if (i / 16 != lost && r.beats[i] != p.beats[i]) fail_run($sformatf("%s: adapter %0d payload beat %0d differs", what, e, i));
+      state = u3a_tb_pkg::crc32_step(state, r.beats[i]);
+    end
+    if (r.crc != state) fail_run($sformatf("%s: adapter %0d CRC-32 %h, expected the inverted %h", what, e, r.crc, state));
+  endtask
+
+  task automatic settle_path(int e, int pulses, int credits, string what);
+    wait_path_home(e, what);
+    wait_cycles(40);
+    if (transport_credit[e] != 64 || credit_pulses[e] - pulses != credits)
+      fail_run($sformatf("%s: path %0d got %0d credits back, expected %0d, and holds %0d",
+                         what, e, credit_pulses[e] - pulses, credits, transport_credit[e]));
+  endtask
+
+  task automatic wait_received(int e, int count, string what);
+    for (int i = 0; i < 3000 && hub_received[e].size() < count; i++) @(posedge core_clk);
+    wait_cycles(20);
+    if (hub_received[e].size() != count || hub_open[e] != null)
+      fail_run($sformatf("%s: adapter %0d sent %0d packets, expected %0d", what, e, hub_received[e].size(), count));
+  endtask
+
+  // Each engine takes two lost header TLPs, a maximum packet that loses each
+  // of its data TLPs in turn with a TP header behind it, two packets of 300
+  // bytes with a lost header TLP, and a whole maximum packet last. The first
+  // packet of 300 bytes loses its data TLPs too, outside any open packet, and
+  // the second leaves them as orphans.
+  task automatic test_bad_hec_engines();
+    int in_packet[4] = '{28, 30, 12, 28};   // PDF 2 to 3, PDF 2 to 6, length, PDF 3 to 2
+    int lost_total = 0;
+    logic [31:0] drops;
+    watchdog = 60000;
+    core_reset(1, 1, 1);
+    wait_home();
+    for (int e = 0; e < USED; e++) begin
+      string what = $sformatf("engine %0d", e);
+      packet damaged[4];
+      packet behind[4];
+      packet last = make_packet(e, TYPE_DP, 1024);
+      int pulses = credit_pulses[e];
+      int credits = 0;
+
+      // lost header TLPs
+      for (int n = 0; n < 2; n++) begin
+        tlp list[$];
+        segment(make_packet(e, TYPE_TP, 0), 11'(16 + e), 0, list);
+        damage(list[0], n == 0 ? 5 : 29);
+        credits += queue_tlps(list);
+      end
+
+      // lost data TLP in an open packet
+      foreach (damaged[k]) begin
+        tlp list[$];
+        damaged[k] = make_packet(e, TYPE_DP, 1024);
+        behind[k] = make_packet(e, TYPE_TP, 0);
+        segment(damaged[k], 11'(16 + e), 0, list);
+        damage(list[1 + k], in_packet[k]);
+        credits += queue_tlps(list);
+        list.delete();
+        segment(behind[k], 11'(16 + e), 0, list);
+        credits += queue_tlps(list);
+      end
+
+      // lost data TLPs outside a packet, then orphans
+      for (int n = 0; n < 2; n++) begin
+        tlp list[$];
+        segment(make_packet(e, TYPE_DP, 300), 11'(16 + e), 0, list);
+        damage(list[0], n == 0 ? 3 : 27);
+        if (n == 0) begin
+          damage(list[1], 28);                // PDF 2 to 3
+          damage(list[2], 13);                // length 44 to 12
+        end
+        credits += queue_tlps(list);
+      end
+
+      begin
+        tlp list[$];
+        segment(last, 11'(16 + e), 0, list);
+        credits += queue_tlps(list);
+      end
+      lost_total += 10;
+
+      wait_received(e, 9, what);
+      foreach (damaged[k]) begin
+        string round = $sformatf("%s, data TLP %0d lost", what, k);
+        check_damaged(e, hub_received[e][2 * k], damaged[k], 2 * k, k, round);
+        check_whole(e, hub_received[e][2 * k + 1], behind[k], 2 * k + 1, round);
+      end
+      check_whole(e, hub_received[e][8], last, 8, $sformatf("%s, packet after the lost TLPs", what));
+      settle_path(e, pulses, credits, what);
+      ring_read(REG_TUNNEL_DROPS, drops);
+      if (drops != lost_total) fail_run($sformatf("%s: TUNNEL_DROPS %0d, expected %0d", what, drops, lost_total));
+      $display("%s: 10 lost TLPs, 4 damaged packets and 5 whole ones on hub_out, %0d credits back", what, credits);
+    end
+  endtask
+
+  // EMPTY DP HEADERS AND ORPHAN DATA
+  // A DP header TLP of length 0 opens no packet. The data TLPs that follow it
+  // lost their header TLP before the engine, to an unknown HopID and to an
+  // oversize length, so nothing of theirs may end a packet opened by mistake.
+  localparam logic [10:0] UNKNOWN_HOPID = 11'd7;   // no engine's ingress HopID
+
+  task automatic test_orphan_data();
+    int lengths[2] = '{1024, 1100};
+    logic [31:0] drops;
+    watchdog = 40000;
+    core_reset(1, 1, 1);
+    wait_home();
+    for (int e = 0; e < USED; e++) begin
+      string what = $sformatf("engine %0d", e);
+      packet empty[2];
+      packet later[3];
+      int pulses = credit_pulses[e];
+      int credits = 0;
+
+      // empty headers and orphans
+      foreach (empty[n]) begin
+        tlp list[$];
+        empty[n] = make_packet(e, TYPE_DP, 0);
+        segment(empty[n], 11'(16 + e), 0, list);
+        credits += queue_tlps(list);
+        list.delete();
+        segment(make_packet(e, TYPE_DP, lengths[n]), 11'(16 + e), 0, list);
+        if (n == 0) begin
+          list[0].beats[0][31:0] = tlp_head(PDF_HEADER, UNKNOWN_HOPID, 8'd12);
+          list[0].credits = 0;
+        end
+        credits += queue_tlps(list);
+      end
+      settle_path(e, pulses, credits, $sformatf("%s, orphan data", what));
+      wait_received(e, 2, what);
+      foreach (empty[n]) check_whole(e, hub_received[e][n], empty[n], n, what);
+
+      // later packets
+      pulses = credit_pulses[e];
+      credits = 0;
+      later[0] = make_packet(e, TYPE_DP, 1024);
+      later[1] = make_packet(e, TYPE_TP, 0);
+      later[2] = make_packet(e, TYPE_DP, 100);
+      foreach (later[n]) begin
+        tlp list[$];
+        segment(later[n], 11'(16 + e), 0, list);
+        credits += queue_tlps(list);
+      end
+      wait_received(e, 5, what);
+      foreach (later[n]) check_whole(e, hub_received[e][2 + n], later[n], 2 + n, $sformatf("%s, packet after the orphans", what));
+      settle_path(e, pulses, credits, $sformatf("%s, later packets", what));
+      $display("%s: empty DP headers sent alone, orphan data dropped with its credits", what);
+    end
+    ring_read(REG_TUNNEL_DROPS, drops);
+    if (drops != 2 * USED) fail_run($sformatf("TUNNEL_DROPS %0d, expected %0d", drops, 2 * USED));
+  endtask
+
   // ACKNOWLEDGE QUEUE
   // The hub resends its eight unacknowledged headers each time its retry
   // timer of 200 cycles expires while hub_out_ready is low. Rounds with 14, 13
@@ -1073,6 +1256,8 @@ module u3a_repair_tb;
       "disable_readout": test_disable_readout();
       "bad_hec_headers": test_bad_hec_headers();
       "bad_hec_data": test_bad_hec_data();
+      "bad_hec_engines": test_bad_hec_engines();
+      "orphan_data": test_orphan_data();
       "ack_stall": test_ack_stall(0);
       "ack_stall_lbad": test_ack_stall(1);
       default: fail_run($sformatf("unknown test %s", test));
