@@ -615,6 +615,49 @@ Bus load, BIST, scan and power
   BIST clock gates, and 48 macro clock gates and capture gates. The
   constraints and the flow scripts find them by query.
 
+Release 1.5
+-----------
+
+Release 1.5 repairs four faults of the 1.4 RTL, in both parts, and lays both
+out again. The rules stand in the interface. The outline, pins, floorplan,
+clocks and flow settings are those of 1.4 and of the derivative.
+
+Engine disable. The hub-out queue (3 beats) and skid (2), and the tunnel-out
+gather stage and skid (21), held beats of an engine across its reset, so they
+could leave in the engine's next session. Each entry now carries a live flag,
+set when it is written and cleared once its engine is disabled, and a dead
+entry is popped without reaching the port. Only the port's own beat stays,
+and on tunnel_out the rest of a TLP whose first beat is on the port, which
+the port's open-TLP flag marks, since beats leave in grant order. The flags
+follow a copy of ENABLE in each interface that falls with the engine's
+reset, one cycle after the write, so ENABLE itself keeps the loads it had.
+The link and the transmit path are reset as before, and the receive path
+waits for a TLP that is streaming out of its tile, at most 17 beats after
+its grant (``rx_reset``), so that TLP leaves whole. Dropped beats come off
+the tunnel arbiter's reserved count, so its grant schedule stays exact.
+
+Bad HEC. A TLP whose HEC fails now goes to the engine that its HopID names,
+marked lost, because only the transmit path knows whether it falls inside an
+open packet. Its beats give its cost, one unit for one beat and
+``max(1, ceil((b-1)/4))`` otherwise, which equals its cost by length for
+every legal TLP. Inside an open packet the lost units are skipped, so the
+later data TLPs land where the far adapter put them. The packet's end is
+kept as a unit pointer from its header, its last data TLP always ends there,
+and its verdict flag is set bad. A header TLP, or a lost one-beat TLP, that
+meets an open packet ends it at that pointer first.
+
+Answer queue. Behind a hub_out stall the hub resends every unacknowledged
+header at each expiry of its timer, 8 copies each time, so the 8-entry queue
+wrapped. With a copy's answer dropped while any answer waits, and an LBAD
+while another waits, what can wait is at most 8 first answers (the hub's
+window), one LBAD and one copy answer, 10 in all. The queue holds 16.
+
+The drop logic first read ENABLE directly at every entry. Placement at
+667 ps then missed by 26.7 ps on the hub-out choice and by 22.1 ps on the
+tunnel grant, where ENABLE crossed about 290 ps of buffers. With the local
+copies it meets by +7.0 ps, and the derivative's by +12.6 ps at 709 ps (run
+release_1_5).
+
 RTL freeze
 ----------
 
