@@ -318,7 +318,11 @@ A reset shorter than 40 ns can replay a ring access. In test mode the
 synchronized resets follow the pins directly, so the scan controller drives
 them. An engine whose ENABLE bit is cleared is held in reset and restarts as
 after a core reset, initial credits included, so it is disabled only together
-with its hub link and tunnel path.
+with its hub link and tunnel path. What is still on the ports after the write
+belongs to the old session: the beat held on ``hub_out`` and the rest of a
+TLP whose first beat is on ``tunnel_out``. The hub takes that beat before it
+restarts its link of the adapter, and the transport layer takes the rest of
+that TLP before it restarts the path (Tranas-U3A interface, Engine enable).
 
 After a core reset each side sends its initial credits only once it has seen
 the other side's ready. The block sends 64 path credits on each path in 64
