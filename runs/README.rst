@@ -8,7 +8,8 @@ give the flow's own figures after the ECO, and rows at the ECO repair stage
 the flow's figures after the repair that follows the functional ECO of
 release 1.3. From grade_1500 on, the period is 667 ps, and the sign-off rows
 of its trials ran only the slack and electrical checks. The rows of
-derivative_8e are the eight-engine derivative at 709 ps. A dash marks a figure
+derivative_8e are the eight-engine derivative at 709 ps, and so is the
+derivative row of release_1_5. A dash marks a figure
 that the run did not reach. Area is cells and macros, from synthesis (syn) or
 from the placed design (pl).
 
@@ -63,4 +64,13 @@ derivative_8e, trial3             GDS          +13.8    0        +4.0     0 shor
 derivative_8e, trial3, b435913    sign-off     +23.0    0        +3.6     0 short   0     59,173 pl
 derivative_8e, trial4             GDS          +21.4    0        +3.8     0 short   0     -
 derivative_8e, trial4             sign-off     +21.8    0        +3.9     0 short   0     -
+release_1_5, first try            placement    -26.7    -375.6   -        -         -     -
+release_1_5, first try            GDS          +16.0    0        +5.5     -         0     -
+release_1_5, local copies         placement    +7.0     0        -        -         -     -
+release_1_5, local copies         GDS          +13.1    0        +5.4     -         0     -
+release_1_5, derivative           placement    +12.6    0        -        -         -     -
+release_1_5, derivative           GDS          +16.1    0        +3.3     -         0     -
+release_1_5, derivative           sign-off     +16.4    0        +3.3     -         -     -
+release_1_5, a5d9933 at 667 ps    sign-off     +19.1    0        +4.5     0 short   0     38,182 pl
+release_1_5, a5d9933 at 709 ps    sign-off     +53.5    0        +4.5     0 short   0     38,182 pl
 ================================= ============ ======== ======== ======== ========= ===== ============
