@@ -10,23 +10,24 @@ serves two speed grades: a core clock of 667 ps (1.5 GHz) and of 709 ps
 (1.41 GHz). The eight-engine derivative, with all 48 macros, is built beside
 it from the same RTL at 709 ps (`make final-8e`, below).
 
-![Routed layout of release 1.4: signal routing on M2 to M7, macros in mirrored pairs against the north and south edges](runs/routed.png)
+![Routed layout of release 1.5: signal routing on M2 to M7, macros in mirrored pairs against the north and south edges](runs/routed.png)
 
-**Release 1.4: commit `1504f6d`, SIGNOFF PASS at 667 ps and at 709 ps on one
-layout from one `make signoff`, with every own script passing, and SIGNOFF
-PASS from the release run of each grade (`signoff run ... --release`) on the
-same layout.** Release 1.4 has the function of release 1.3 and its outline
-and pins, and is built at the faster grade. The length rule of 1.3 now stands
-in `rtl/` and `tb/`, and the testbench is that of 1.3. `make signoff` on a
-clean checkout of commit `1504f6d`, with `build/` empty, built the layout,
-its GDS and views, and ran both sign-off configurations and every check (run
-release_1_4 in `runs/release_1_4.rst`, figures in `runs/signoff.csv`), in 148
-minutes. The two release runs on the same layout then compared every figure
-with that record and gave SIGNOFF PASS (93 and 91 minutes side by side).
-Later commits add the eight-engine derivative, and the five-engine part on
-them still synthesizes the netlist and routes the layout of `1504f6d` byte
-for byte. The figures below come from that run at 667 ps unless another run
-is named.
+**Release 1.5: not signed off.** Release 1.5 repairs four faults of 1.4's
+RTL (a disabled engine's queued beats and TLPs, a disable during a TLP's
+read-out, a TLP with a bad HEC on tunnel_in, and the acknowledge queue behind
+a long hub_out stall) and lays the part out again in 1.4's outline and pins.
+`make signoff` on a clean checkout of commit `a5d9933`, with `build/` empty,
+built the layout, its GDS and views, and ran both sign-off configurations and
+every own check in 171 minutes (run release_1_5 in `runs/release_1_5.rst`,
+figures in `runs/signoff.csv`). Both grades gave SIGNOFF OPEN: every check
+passed but four items that stand in `signoff/pending`. The locked testbench
+sends its TLPs with a bad HEC without spending path credits, and the repaired
+design returns those credits, so its errors run fails, and coverage, mutants
+and the errors run on the netlists, which need it, give no verdict. No
+release run was made, because a release run allows nothing open. Release 1.4
+(`1504f6d`) stays the last release signed off. Later commits change only the
+repair testbench, the models and documents, and build the same layout. The
+figures below come from that run at 667 ps unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,52 +36,44 @@ is named.
 | header latency, hub_in to tunnel_out | at most 9 cycles | 7 | bench latency |
 | LGOOD latency | at most 7 cycles | 4 | bench latency |
 | BIST of all macros, start to last result read | under 50,000 cycles | 5,757; the bist run also passes on the routed netlist | bench bist, sign-off gatesim |
-| setup slack at SS, 5% OCV, every mode | not negative | +31.1 ps at 667 ps, +57.4 ps at 709 ps | sign-off slack of each grade |
-| hold slack at FF, every mode | not negative | +3.1 ps | sign-off slack |
-| clock slew at TT, port skew at SS | 60 ps, 33.4 ps (5% of 667 ps) | 39.7 ps, 18.5 ps | sign-off clocks |
-| longest scan chain | at most 1,000 flops | 807 (42 chains) | scan shift check |
-| SLVT share of cells | at most 25% | 10.0% | `scripts/vt_share.py` on the routed DEF |
-| static IR drop | at most 3% per rail | 1.17% VDD, 1.24% VSS | sign-off ir at 667 ps |
+| setup slack at SS, 5% OCV, every mode | not negative | +19.1 ps at 667 ps, +53.5 ps at 709 ps | sign-off slack of each grade |
+| hold slack at FF, every mode | not negative | +4.5 ps | sign-off slack |
+| clock slew at TT, port skew at SS | 60 ps, 33.4 ps (5% of 667 ps) | 44.0 ps, 20.8 ps | sign-off clocks |
+| longest scan chain | at most 1,000 flops | 818 (42 chains) | scan shift check |
+| SLVT share of cells | at most 25% | 11.1% of 108,514 cells | `scripts/vt_share.py` on the routed DEF |
+| static IR drop | at most 3% per rail | 1.41% VDD, 1.59% VSS | sign-off ir at 667 ps |
 | DRC, LVS | as a stock block | pass | sign-off drc, lvs |
-| coverage, lines and branches | 90% | 99.3%, 99.4% with the further bench; 99.3%, 99.2% by the twelve runs alone | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 | 96.7%, 95.0% with the further bench; 93.3%, 95.0% by the twelve runs alone, which bind at a release | sign-off mutants |
-| workload power at TT, sum over instances | at most 100 mW | 66.0 mW at 667 ps | sign-off power, `scripts/power_groups.py` |
-| hold cells in the routed layout | at most 6,000 | 2,003 | `make hold-cells` |
+| coverage, lines and branches | 90% | no figure, pending: the locked errors run fails | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 | no figure, pending: the locked errors run fails | sign-off mutants |
+| repair testbench, ten runs | every run passes | pass at five and eight engines; each run fails on 1.4's RTL | `make repair-bench` in CI of `ad48f69` |
+| workload power at TT, sum over instances | at most 100 mW | 65.6 mW at 667 ps | sign-off power, `scripts/power_groups.py` |
+| hold cells in the routed layout | at most 6,000 | 2,344 | `make hold-cells` |
 | outline, pins and pin positions | those of 1.3 | equal, 792 pins | `scripts/pin_list.py` |
 | die area | 58,636.8 um2 | 58,636.8 um2 (379.885 x 154.354 um) | sign-off goals |
 
-Setup at 667 ps ends at +31.1 ps on the header bound, from engine 4's TLP
-credits to the tunnel arbiter's count of granted beats. That path carries one
-hold cell, which the global-route stage's repair put in front of
-`u_tunnel_if.granted_beats[2]` for a hold miss at its estimate: the register
-is clocked about 29 ps after its launch register, on a deeper leaf near the
-east edge. On the routed layout the path meets hold by +37.7 ps with the cell,
-so about 22 ps more than it needs, and the cell costs it about 18.6 ps of
-setup. At 709 ps setup ends at +57.4 ps on the hub input from
-`hub_in_kind[0]`. Hold at FF ends at +3.1 ps on port input paths, from
-`scan_in[32]` into a chain's first flop in the func mode and from
-`tunnel_in_data` into the tunnel-in register. The five worst setup and hold
-paths at 667 ps are listed in `runs/release_1_4.rst`.
+Setup at 667 ps ends at +19.1 ps in engine 2's transmit path, from the
+payload read address to the free pointer of its buffer units, a path that
+carries one hold cell. The next is a transmit buffer read into the out
+register (+19.6 ps, one hold cell). 1.4's worst path, the header bound
+through the tunnel arbiter, no longer leads. Hold at FF ends at +4.5 ps on
+a scan input into a chain's first flop (`scan_in[28]`) and at +5.9 ps on
+`tunnel_in_valid` into the tunnel-in register. The five worst paths of each
+are listed in `runs/release_1_5.rst`.
 
 ## Eight-engine derivative
 
 **Derivative, release 2.0 candidate: not signed off.** The derivative has
 eight engines and all 48 macros in its own outline of 466.393 x 189.184 um
 (88,234.1 um2), the same port list and pin sides, at 709 ps (configuration
-`tranas_u3a_8e`, `design_8e.json`, `flow/config_8e.mk`). `make signoff-8e` on
-a clean checkout of commit `b435913`, with `build/` empty, built its layout
-(trial3 of run derivative_8e) and ran the whole sign-off and the own checks
-in 166 minutes, 148 of them in the sign-off command with three jobs, its
-largest process at 23.1 GB. Every check passed but the goals. credit_delay is
-the listed miss below, and the die area goal had been written rounded down
-(88,234 against 88,234.09 um2) and is corrected since, so the verdict was
-SIGNOFF FAIL where it would have been SIGNOFF OPEN. The own checks passed,
-the hold cell count on a second call (`runs/derivative_8e.rst`). Later
-commits make the derivative's routed stage extract as sign-off does
-(trial4). That layout passed sign-off's slack and electrical checks (setup
-+21.8 ps, hold +3.9 ps), but its clocks check did not finish, it has had no
-whole run, and no release run has been made. The figures below come from
-the whole run on trial3 unless another run is named.
+`tranas_u3a_8e`, `design_8e.json`, `flow/config_8e.mk`). With the repairs of
+1.5 it has been through what CI runs: its locked bench, its repair
+testbench, the flow to GDS, the early sign-off on the placed DEF and every
+own check of the layout, on a clean clone with an empty HOME, and sign-off's
+slack and electrical checks passed on that layout. It has had no whole
+sign-off run on this RTL. The whole run of 1.4's RTL (trial3, commit
+`b435913`) gave setup +23.0 ps and hold +3.6 ps at sign-off and failed only
+its goals (`runs/derivative_8e.rst`). On the repaired RTL the locked errors
+run fails as at five engines, and credit_delay still reads 19.99 Gb/s.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -89,141 +82,130 @@ the whole run on trial3 unless another run is named.
 | header latency, free tunnel_out | at most 9 cycles | 7 | bench latency |
 | LGOOD latency | at most 7 cycles | 4 | bench latency |
 | header latency under load | at most 31 cycles | 23 | bench workload |
-| BIST of 48 macros, start to last result read | under 50,000 cycles | 5,924; the bist run also passes on the routed netlist | bench bist, sign-off gatesim |
-| setup slack at SS, 5% OCV, every mode | not negative | +23.0 ps (trial4: +21.8 ps) | sign-off slack |
-| hold slack at FF, every mode | not negative | +3.6 ps (trial4: +3.9 ps) | sign-off slack |
-| clock slew at TT, port skew at SS | 60 ps, 35.5 ps (5% of 709 ps) | 43.0 ps, 20.4 ps | sign-off clocks |
-| longest scan chain | at most 1,000 flops | 845 (60 chains) | scan shift check |
-| SLVT share of cells | at most 25% | 10.2% of 163,800 cells | `scripts/vt_share.py` |
-| static IR drop | at most 3% per rail | 1.69% VDD, 1.31% VSS | sign-off ir |
-| DRC, LVS | as a stock block | pass, pass | sign-off drc, lvs |
-| coverage, lines and branches | 90% | 99.3%, 99.2% by the twelve runs alone | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 | 93.3%, 95.0%; three survivors, two of them new at eight engines | sign-off mutants |
-| workload power at TT, sum over instances | at most 160 mW (the five-engine target scaled by 8/5) | 102.1 mW | sign-off power, `scripts/power_groups.py` |
-| hold cells in the routed layout | at most 6,000 | 1,772 | `make hold-cells-8e` |
-| die area | 88,234.1 um2 (62% from its synthesis) | 88,234.1 um2 | sign-off goals |
+| BIST of 48 macros, start to last result read | under 50,000 cycles | 5,924 | bench bist |
+| setup slack at placement, 709 ps | not negative | +12.6 ps | placement gate |
+| setup and hold after routing, flow's own | not negative | +16.1 ps, +3.3 ps | flow, ECO stage |
+| setup slack at SS, hold slack at FF, every mode | not negative | +16.4 ps, +3.3 ps | sign-off slack and electrical only |
+| longest scan chain | at most 1,000 flops | 862 (60 chains) | scan shift check |
+| SLVT share of cells | at most 25% | 10.2% of 170,374 cells | `scripts/vt_share.py` |
+| repair testbench, ten runs | every run passes | pass | `make repair-bench-8e` |
+| die area | 88,234.1 um2 (62% from its synthesis) | 88,234.1 um2 | outline |
 
 ## Five against eight engines
 
-| figure | five engines (release 1.4) | eight engines (derivative) | run |
+| figure | five engines (release 1.5) | eight engines (derivative) | run |
 |---|---|---|---|
-| synthesized cells | 90,026 (667 ps) | 137,440 (709 ps) | synthesis |
-| registers | 32,975 | 49,724 | synthesis |
-| routed standard cells | 105,708 | 163,800 | `scripts/vt_share.py` |
+| synthesized cells | 92,201 (667 ps) | 140,889 (709 ps) | sign-off design, synthesis |
+| routed standard cells | 108,514 | 170,374 | `scripts/vt_share.py` |
 | macros | 30 | 48 | |
-| die area | 58,636.8 um2 | 88,234.1 um2 | sign-off goals |
-| standard cells in the core, synthesis | 28.8% | 28.9% | `make utilization`, `make utilization-8e` |
-| setup slack at SS, 709 ps | +57.4 ps | +23.0 ps | sign-off slack |
-| hold slack at FF | +3.1 ps | +3.6 ps | sign-off slack |
-| hold cells | 2,003 | 1,772 | hold cell count |
-| SLVT share | 10.0% | 10.2% | `scripts/vt_share.py` |
-| workload power, sum, 709 ps | 64.3 mW | 102.1 mW | power groups |
-| static IR drop, VDD and VSS | 1.17%, 1.24% (667 ps) | 1.69%, 1.31% | sign-off ir |
-| BIST cycles | 5,670 | 5,924 | bench bist |
-| scan chains, longest | 42, 807 | 60, 845 | scan shift check |
+| die area | 58,636.8 um2 | 88,234.1 um2 | outline |
+| standard cells in the core, synthesis | 29.3% | 29.5% | `make utilization`, `make utilization-8e` |
+| setup slack at placement | +7.0 ps at 667 ps | +12.6 ps at 709 ps | placement gate |
+| SLVT share | 11.1% | 10.2% | `scripts/vt_share.py` |
+| BIST cycles | 5,757 (667 ps bench) | 5,924 | bench bist |
+| scan chains, longest | 42, 818 | 60, 862 | scan shift check |
 | header and LGOOD latency | 7 and 4 cycles | 7 and 4 cycles | bench latency |
 | rate, workload and credits 1.2 us late | 20.00, 20.00 Gb/s | 20.00, 19.99 Gb/s | bench |
-| whole sign-off run | 91 to 93 min, two runs side by side at most 38 GB together | 148 min, largest process 23.1 GB, 3 jobs | `make signoff`, `make signoff-8e` |
 
-## Release 1.4 against release 1.3
+## Release 1.5 against release 1.4
 
-| figure | 1.3 (`c67adb3`) | 1.4 (`1504f6d`) | run |
+| figure | 1.4 (`1504f6d`) | 1.5 (`a5d9933`) | run |
 |---|---|---|---|
-| synthesized cells | 89,600 | 90,026 (89,996 by sign-off's count) | synthesis, sign-off design |
-| routed standard cells | 106,749 | 105,708 | `scripts/vt_share.py` |
-| standard-cell area | 20,187 um2 | 19,965 um2 | sign-off figures |
-| setup slack at SS, 709 ps | +19.5 ps | +57.4 ps | sign-off slack |
-| setup slack at SS, 667 ps | - | +31.1 ps | sign-off slack |
-| hold slack at FF | +9.9 ps | +3.1 ps | sign-off slack |
-| hold cells | 3,049 | 2,003 | `make hold-cells` |
-| SLVT share | 9.3% | 10.0% | `scripts/vt_share.py` |
-| workload power, sum | 63.0 mW at 709 ps | 66.0 mW at 667 ps | power groups |
-| static IR drop, VDD and VSS | 1.08%, 1.45% | 1.17%, 1.24% at 667 ps | sign-off ir |
-| header and LGOOD latency | 7 and 4 cycles | 7 and 4 cycles | bench latency |
+| synthesized cells, sign-off's count | 89,996 | 92,201 | sign-off design |
+| registers | 32,975 | 33,326 | sign-off figures |
+| routed standard cells | 105,708 | 108,514 | `scripts/vt_share.py` |
+| standard-cell area | 19,965 um2 | 20,526 um2 | sign-off figures |
+| setup slack at placement, 667 ps | +11.8 ps | +7.0 ps | placement gate |
+| setup slack at SS, 667 ps | +31.1 ps | +19.1 ps | sign-off slack |
+| setup slack at SS, 709 ps | +57.4 ps | +53.5 ps | sign-off slack |
+| hold slack at FF | +3.1 ps | +4.5 ps | sign-off slack |
+| hold cells | 2,003 | 2,344 | `make hold-cells` |
+| workload power, sum, 667 ps | 66.0 mW | 65.6 mW | power groups |
+| static IR drop, VDD and VSS, 667 ps | 1.17%, 1.24% | 1.41%, 1.59% | sign-off ir |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (locked errors run) | sign-off |
 
-The 1.3 RTL met 667 ps after the tree's repair, but missed at placement on
-two paths inside units: the retry timer (-26.4 ps) and the register file's
-read mux (-20.2 ps). Both cones were rewritten with the same behaviour, and
-placement now meets by +11.8 ps. Every class of the plan, the port paths, the
-header bound, the acknowledge loop, the macro paths with the BIST mux and
-the ring crossings, meets at placement with no RTL change (`doc/plan.rst`,
-Release 1.4). The hold cell on 1.3's worst path did not come from a late
-clock. The repair pads ends that already meet hold whenever its margin is 0
-or more, and it padded that path. Repair before routing now cures violations
-only, and the routed stage keeps a 3 ps margin through the hold uncertainty,
-which took the hold cells from 3,451 to 2,003 at 667 ps (run grade_1500).
-
-Release 1.3 is rebuilt from its own commit: `git checkout c67adb3`, then
-`make signoff` with `build/` empty, as run release_1_3 recorded. Releases
-1.0, 1.1 and 1.2 are rebuilt the same way from `d99f95c`, `6fba2f3` and
-`6ae6100`.
+The repairs add live flags to the shared hub-out and tunnel-out queues, a
+16-entry answer queue per engine and the lost-TLP count of each transmit
+path, about 350 registers and 2,200 cells. The plan derives them (`doc/plan.rst`,
+Release 1.5). Release 1.4 is rebuilt from its own commit: `git checkout
+1504f6d`, then `make signoff` with `build/` empty. Releases 1.0 to 1.3 are
+rebuilt the same way from `d99f95c`, `6fba2f3`, `6ae6100` and `c67adb3`.
 
 ## Closed and open
 
-Closed in the work on the derivative:
-- The eight-engine derivative builds beside the five-engine part from the
-  same RTL (a size package for each part, `design_8e.json`,
-  `signoff/tranas_u3a_8e.toml`, `flow/config_8e.mk`, `make TARGET-8e`), in
-  its own outline from its own synthesis, and CI runs its lock, bench, flow
-  to GDS, early sign-off and own checks.
-- The locked testbench runs at eight engines. Every figure but
-  credit_delay meets its goal (below).
-- The plan derives the derivative (`doc/plan.rst`, Eight-engine
-  derivative), and its review is rows D1 to D15 of `doc/design_review.rst`.
-  The ring pins moved over the middle gap (D6), and the integration notes
-  give the grid's real M9 straps (D15).
-- Sign-off read hold below the flow because the router's extraction ignores
-  the resistance of vias and differs from OpenROAD's besides. The
-  derivative's routed stage and final report extract the DEF as sign-off
-  does, and its flow now reads setup and hold within 0.4 ps of sign-off.
-- The hold cell count and the views check follow the engine count.
-- The five-engine part on this commit builds the layout of release 1.4 byte
-  for byte (routed DEF equal in CI).
+Closed in release 1.5:
+- A disabled engine leaves nothing behind. Beats and TLPs that it had
+  queued in the shared hub-out and tunnel-out stages are dropped, the beat on
+  hub_out and a TLP already started on tunnel_out finish, and the engine
+  restarts with exactly its initial credits and HSEQ 0. An engine disabled
+  while its TLP streams out keeps its receive path out of reset until the
+  TLP has left, so the TLP leaves whole and the tunnel arbiter's framing
+  assertion holds (interface, Engine enable).
+- A TLP with a bad HEC returns its credits, counted from its beats, to the
+  path its HopID names, and a packet that lost a data TLP keeps its place,
+  leaves with its CRC-32 inverted, and no longer stops its engine (interface,
+  Tunnel-in handling and Path credits).
+- The answer queue holds 16 and drops a copy's answer while any answer
+  waits and an LBAD while another LBAD waits, so answers leave in verdict
+  order behind any stall (interface, Receiving from the hub).
+- The placement gate's setup test has its own key (`place_setup`), so the
+  derivative's placement legality and supplies fail CI again. The
+  derivative's placement now meets (+12.6 ps), and its row is gone.
+- The repair testbench (`tb/u3a_repair_tb.sv`, ten runs) checks each repair,
+  every run failing on 1.4's RTL, and runs in CI as `make repair-bench` for
+  both parts. Its last two runs catch two mutants of the transmit path that
+  the first eight missed.
+- The interface states what the design does on 21 points where it was false
+  or left a choice, from the ring response's slot to the retry timer's
+  reference points (commit `66586dc`).
+- The reference model and the link message model follow the new rules, and
+  the message model checks answer order behind a stall and the hub taking
+  the held beat before its link restarts.
 
 Open:
-- The derivative is not signed off. Its whole run on trial3 gave
-  SIGNOFF FAIL on the goals alone (above), and trial4, which main builds, has passed only sign-off's slack,
-  electrical and clocks checks. Neither `make signoff-8e` on a clean
-  checkout of this commit nor a release run has been made. The checkout of
-  the whole run had no lock folder beside it, so its lock check was not
-  applicable.
-- credit_delay at eight engines reads 19.99 Gb/s against 20.0: the bench fits
+- Release 1.5 is not signed off. The locked testbench's errors run fails,
+  because it sends TLPs with a bad HEC without spending path credits while
+  the design now returns them, and coverage, mutants and that run on the
+  netlists give no verdict (`signoff/pending`). A copy of the bench that
+  charged those TLPs to their paths passed the whole errors run, and with it
+  the sign-off measured lines 98.6%, branches 98.5% and mutants 90.0% and
+  90.0% by the design's bench alone (`runs/release_1_5.rst`). The copy is
+  not in the project and binds nothing.
+- Two mutants survive the benches of 1.5: a capture gate's test enable held
+  high, and `running` in the BIST sequencer's fail logic held high. Neither
+  changes a port.
+- A bad HEC whose error lies in the HopID field charges the TLP to the path
+  that the damaged HopID names, or to none, and a data TLP so lost leaves its
+  own packet open until the next header TLP of its path.
+- With random register values before reset (`+verilator+rand+reset`), the
+  tunnel arbiter's framing assertion can fire before reset has acted, at
+  some seeds, because it is guarded only by the port reset that those values
+  also set. No run of either bench starts so.
+- The derivative is not signed off and has had no whole run on this RTL.
+  credit_delay at eight engines reads 19.99 Gb/s against 20.0: the bench fits
   its rate over 18 packets of a load offered at exactly 20 Gb/s, and at
   95.6% tunnel_out load the window starts fast and ends slow. 48 packets give
   20.00, and an engine carries up to 20.93 Gb/s (design review D1,
   `signoff/pending`).
-- The derivative's placement misses the placement gate at -106.7 ps since
-  the ring pins moved, and the repair after the tree closes it
-  (`signoff/pending`).
-- The five-engine part keeps the router's extraction and its 3 ps hold
-  margin, and its `make signoff` was not run again this time.
-- Two mutants survive at eight engines that the locked testbench has no test
-  for: the write that clears an engine's header error count held off, and
-  bit 5 of the tunnel arbiter's header pick held low, which only an engine
-  from 5 up with a waiting header shows (`runs/derivative_8e.rst`).
-- The bench check takes twelve runs at most, and the runs oversize and
-  header_backlog form a further bench of the same testbench. Sign-off's
-  coverage and mutants count it, but its bench check, its gate-level runs and
-  the release runs judge only the twelve (design review, E10).
-- Two mutants survive: a capture gate's test enable held high, and
-  `running` in the BIST sequencer's fail logic held high. Neither changes a
-  port, and the mutant tool's proof of each reached its CPU limit without a
-  verdict (`doc/design_review.rst`, known gaps).
-- Port input registers still carry real hold cells (806 of 1.4's 2,003, and
-  1,117 of the derivative's 1,772), because an input's minimum delay of 0
-  counts from the register at the mean with no common clock path credited.
-  They are not clocked ahead of the mean, because sign-off's window of 5% of
-  the period leaves about 10 ps beyond the routed stage's 25 ps, against
-  about 40 ps of need (plan, Hold and sign-off).
-- Hold at FF ends at +3.1 ps on port input paths, the routed stage's 3 ps
-  margin less what sign-off reads below the flow.
-- Hold cells that routing makes unneeded stay in. One of them, put in by the
-  global-route stage, sits on the worst setup path at 667 ps and costs it
-  about 18.6 ps (above). None sits on the derivative's five worst setup
-  paths.
+- Two mutants survived at eight engines in the whole run of 1.4's RTL that
+  the locked testbench has no test for: the write that clears an engine's
+  header error count held off, and bit 5 of the tunnel arbiter's header pick
+  held low (`runs/derivative_8e.rst`).
+- The bench check takes twelve runs at most, so the runs oversize and
+  header_backlog form a further bench of the same testbench, and the repair
+  runs a testbench of their own. Sign-off's coverage and mutants count both,
+  but its bench check, its gate-level runs and the release runs judge only
+  the twelve (design review, E10). `make repair-bench` runs the repair
+  testbench as a test.
+- Port input registers still carry real hold cells, because an input's
+  minimum delay of 0 counts from the register at the mean with no common
+  clock path credited. They are not clocked ahead of the mean, because
+  sign-off's window of 5% of the period leaves about 10 ps beyond the routed
+  stage's 25 ps, against about 40 ps of need (plan, Hold and sign-off).
+- Hold cells that routing makes unneeded stay in.
 - A DPP from the hub whose length differs from its header's, at 1,024 bytes
   or less, is not detected: the packet leaves at its header's length with
-  undefined payload bytes. Data TLPs from the tunnel that do not add up to
+  undefined payload bytes. Data TLPs from the tunnel that add up to more than
   their header's length are outside the protocol and not checked.
 - The ECO's rule that moves a macro's gate buffer with its wrapper's gate is
   not exercised (L8, L9), and no mode times a scan capture cycle at speed
@@ -245,10 +227,14 @@ the flow to GDS, a layout gate after placement, `signoff run --early` of each
 configuration on the placed DEF, the floorplan, pin and utilization checks, a
 gate on router violations and the flow's final slack, the SLVT share, the
 equivalence check of the routed netlist against the RTL, and the four-state
-and scan shift simulations. The checks of the derivative have keys ending in
-`_8e` in `signoff/pending`. A clean clone of commit `e6e91b3` passed it through `.ci/run`, with an
-empty HOME, in 49 minutes (2,933 s) on this machine, while the derivative's
-whole sign-off ran beside it.
+and scan shift simulations. The repair testbench runs for both parts as
+`make repair-bench`. The placement gate checks legality, supplies and clock
+gates under `place_gate` and setup under `place_setup`. The checks of the
+derivative have keys ending in `_8e` in `signoff/pending`. A clean clone of
+commit `ad48f69` passed it through `.ci/run`, with an empty HOME, in 68
+minutes (4,091 s) on this machine, while the whole sign-off of release 1.5
+ran beside it. The five-engine layout it built equals that of the sign-off
+run byte for byte.
 
 Other targets:
 
@@ -263,7 +249,8 @@ Other targets:
 | `make hold-cells` | hold cells of the routed layout by path class, stage and unit, with the clock figures |
 | `make worst-paths` | the five worst setup and hold paths of the last `make signoff` at 667 ps, with clock arrivals and hold cells |
 | `make picture`, `make routed-picture` | layout pictures in `runs/` |
-| `make eco-final` | a functional ECO on the released layout, from patches in `eco/` (none at present) |
+| `make eco-final` | a functional ECO on the released layout, from patches in `eco/`; none at present, and its scripts last ran at `c67adb3` (release 1.3), whose `eco/` holds the patches |
+| `make repair-bench` | the repair testbench's runs in the simulator, for the five-engine part (`make repair-bench-8e` for the derivative) |
 | `make model` | the Murphi models, the proof of the ingress queue bound and their failing variants, outside CI |
 
 The project needs the installed sign-off command `signoff`; only its SIGNOFF
@@ -277,7 +264,7 @@ ASAP7 platform. The proof runs in SymbiYosys with the Yices solver.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` behavioural SRAM models |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench (locked) and the repair testbench |
 | `model/` | Python reference model, its tests and the vector generator |
 | `tests/cases/` | generated vectors and the pin list of release 1.3; `tests/fourstate/`, `tests/scanshift/` own checks; `tests/scripts/` tests of the own scripts |
 | `formal/` | Murphi models of the link layer and the proof of the ingress queue bound |
