@@ -60,6 +60,17 @@ module u3a_tunnel_if
   localparam int RETURN_BITS = 8;
   localparam int RESERVE_LIMIT = SKID_DEPTH + 1 - MAX_TLP_BEATS;
 
+  // HEC syndrome of a single-bit error in each of header bits [31:8]
+  function automatic logic [23:0][7:0] hec_syndromes();
+    logic [23:0][7:0] syndromes;
+    for (int bit_index = 0; bit_index < 24; bit_index++) begin
+      syndromes[bit_index] = hec_tlp(24'd1 << bit_index);
+    end
+    return syndromes;
+  endfunction
+
+  localparam logic [23:0][7:0] HEC_SYNDROMES = hec_syndromes();
+
   function automatic logic [ENGINES-1:0] round_robin(input logic [ENGINES-1:0] request,
                                                      input logic [ENGINES-1:0] served);
     logic [ENGINES-1:0] upper;
@@ -132,9 +143,57 @@ module u3a_tunnel_if
   // the credit add behind them does not fit in the cycle after the port register.
   // A header TLP whose DP header is longer than 1,024 bytes is handled as one with a
   // reserved PDF: it is dropped and counted, and its credit is returned. The data
-  // TLPs behind it then find no open packet and are discarded. A TLP with a bad HEC
-  // still goes to the engine that its HopID names, marked lost, because only the
-  // transmit path knows whether it fell inside an open packet and what it cost.
+  // TLPs behind it then find no open packet and are discarded.
+  // The HEC locates a single-bit error anywhere in the 32 header bits. A TLP is
+  // taken for engine e when its header with e's HopID in the HopID field is a code
+  // word and the two HopIDs differ in at most one bit, or when the HopIDs are equal
+  // and the error lies outside that field. The match is split in this way so that
+  // no corrected HopID is built in the cycle. A TLP whose error is not located
+  // matches no engine, so no path is charged for it. A matched TLP with a bad HEC
+  // goes to its engine marked lost, because only the transmit path knows whether
+  // it fell inside an open packet and what it cost.
+  localparam logic [23:0] HOPID_FIELD = 24'h07FF00;   // bits [26:16] of the header
+
+  function automatic logic at_most_one(input logic [10:0] bits);
+    logic seen;
+    logic two;
+    seen = 1'b0;
+    two = 1'b0;
+    for (int i = 0; i < 11; i++) begin
+      two = two | (seen & bits[i]);
+      seen = seen | bits[i];
+    end
+    return ~two;
+  endfunction
+
+  logic [7:0]             rx_syndrome;
+  logic [7:0]             rx_partial;      // syndrome without the HopID field
+  logic [7:0]             rx_flip;         // located error in the length field
+  logic                   rx_outside;      // located error outside the HopID field
+  logic [ENGINES-1:0]     rx_match;
+
+  assign rx_syndrome = hec_parallel(rx_data[31:8]) ^ rx_data[7:0];
+  assign rx_partial = hec_parallel(rx_data[31:8] & ~HOPID_FIELD) ^ rx_data[7:0];
+
+  always_comb begin
+    rx_outside = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      rx_flip[i] = rx_syndrome == HEC_SYNDROMES[i];
+      if (rx_syndrome == 8'd1 << i) rx_outside = 1'b1;
+    end
+    for (int i = 0; i < 24; i++) begin
+      if (!HOPID_FIELD[i] && rx_syndrome == HEC_SYNDROMES[i]) rx_outside = 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      rx_match[e] = (rx_partial == hec_parallel({5'd0, hopid_in[e], 8'd0})
+                     && at_most_one(hopid_in[e] ^ rx_data[26:16]))
+                  || (hopid_in[e] == rx_data[26:16] && rx_outside);
+    end
+  end
+
   logic                   check_valid;
   logic [127:0]           check_data;
   logic                   check_sop;
@@ -157,14 +216,12 @@ module u3a_tunnel_if
       check_sop <= rx_sop;
       check_eop <= rx_eop;
       check_bytes <= rx_bytes;
-      check_hec_good <= hec_parallel(rx_data[31:8]) == rx_data[7:0];
+      check_hec_good <= rx_syndrome == '0;
       check_pdf_known <= rx_data[31:28] >= PDF_HEADER && rx_data[31:28] <= PDF_LAST_BAD
                          && !(rx_data[31:28] == PDF_HEADER && rx_data[36:32] == TYPE_DP
                               && rx_data[79:64] > 16'd1024);
-      check_cost <= data_tlp_credits(rx_data[15:8]);
-      for (int e = 0; e < ENGINES; e++) begin
-        check_match[e] <= hopid_in[e] == rx_data[26:16];
-      end
+      check_cost <= data_tlp_credits(rx_data[15:8] ^ rx_flip);
+      check_match <= rx_match;
     end
   end
 
