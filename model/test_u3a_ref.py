@@ -653,8 +653,8 @@ def credits_of(events):
 def test_lost_data_tlp_credits_from_its_beats(length, credits):
     tlp = ref.data_tlps(bytes(length), 19)[0]
     assert ref.lost_tlp_credits(len(tlp.beats)) == tlp.credits == credits
-    damaged = damage(ref.data_tlps(bytes(length), 19)[0])
-    damaged.beats[0] ^= 0xFF00  # the length field is not trusted
+    damaged = ref.data_tlps(bytes(length), 19)[0]
+    damaged.beats[0] ^= 1 << 15
     tunnel = ref.TunnelReceiver()
     assert tunnel.receive(damaged) == [("drop", 3), ("credit", 3, credits)]
     assert tunnel.tunnel_drops == 1
@@ -667,6 +667,58 @@ def test_lost_tlp_of_unknown_or_disabled_engine():
     assert tunnel.receive(damage(ref.header_tlp(0, 18))) == [("drop", 2), ("credit", 2, 1)]
     assert tunnel.receive(damage(ref.data_tlps(bytes(256), 18)[0])) == [("drop", 2), ("credit", 2, 4)]
     assert tunnel.tunnel_drops == 3
+
+
+def test_every_single_bit_error_is_located():
+    word = ref.tlp_header(ref.PDF_HEADER, 17, 12)
+    for bit in range(32):
+        assert ref.locate_header_error(word ^ (1 << bit)) == word
+
+
+def test_no_two_bit_error_is_located():
+    word = ref.tlp_header(ref.PDF_DATA, 18, 0)
+    for first in range(32):
+        for second in range(first + 1, 32):
+            assert ref.locate_header_error(word ^ (1 << first) ^ (1 << second)) is None
+
+
+def test_hopid_bit_error_charges_its_own_path():
+    # HopID 17 read as 19 must not give path 3 a credit
+    tunnel = ref.TunnelReceiver()
+    tlp = ref.header_tlp(ref.make_header(ref.TYPE_TP), 17)
+    tlp.beats[0] ^= 1 << 17
+    assert tunnel.receive(tlp) == [("drop", 1), ("credit", 1, 1)]
+
+    # Engine 0's name on a data TLP of engine 2 leaves engine 0 alone
+    header, tlps = tunnel_packet(1024, 18, 12)
+    tlps[2].beats[0] ^= 1 << 17
+    events = receive_all(tunnel, tlps)
+    assert ("lost", 2, 4) in events and events[-1] == ("end", 2, False)
+    assert all(event[1] == 2 for event in events)
+
+
+def test_two_bit_error_is_charged_to_no_path():
+    tunnel = ref.TunnelReceiver()
+    header, tlps = tunnel_packet(600, 16, 13)
+    tlps[0].beats[0] ^= (1 << 17) | (1 << 18)
+    events = receive_all(tunnel, tlps)
+    assert events[0] == ("drop", None)
+    assert [event[0] for event in events[1:]] == ["skip", "credit"] * 3
+    assert credits_of(events) == ref.packet_credits(600) - 1
+
+    # Inside an open packet the packet keeps its place and ends bad
+    header, tlps = tunnel_packet(1024, 16, 14)
+    tlps[1].beats[0] ^= (1 << 16) | (1 << 3)
+    events = receive_all(tunnel, tlps)
+    assert events[1] == ("drop", None) and events[-1] == ("end", 0, False)
+    assert tunnel.tunnel_drops == 2
+
+
+def test_disabled_engine_returns_the_corrected_length():
+    tunnel = ref.TunnelReceiver(enabled=[True, True, False, True, True])
+    tlp = ref.data_tlps(bytes(40), 18)[0]
+    tlp.beats[0] ^= 1 << 15
+    assert tunnel.receive(tlp) == [("drop", 2), ("credit", 2, 1)]
 
 
 def test_lost_header_tlp_ends_an_open_packet():

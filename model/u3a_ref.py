@@ -239,7 +239,7 @@ def data_units(length):
 
 
 def lost_tlp_credits(beats):
-    """Credits of a TLP whose HEC failed, counted from its beats since its length is not trusted."""
+    """Credits of a TLP whose HEC failed, counted from its beats."""
     if beats == 1:
         return 1
     return max(1, math.ceil((beats - 1) / 4))
@@ -247,6 +247,24 @@ def lost_tlp_credits(beats):
 
 def packet_credits(length):
     return sum(tlp.credits for tlp in packet_tlps(make_header(TYPE_DP, length), bytes(length), 0))
+
+
+def hec_syndrome(word):
+    return hec((word >> 8) & 0xFFFFFF) ^ (word & 0xFF)
+
+
+# Over the 32 header bits every single-bit error has its own syndrome, and no
+# two-bit error gives zero or one of these.
+SINGLE_BIT_SYNDROMES = {hec_syndrome(1 << bit): bit for bit in range(32)}
+
+
+def locate_header_error(word):
+    """The header word with a single-bit error flipped back, or None when the syndrome locates none."""
+    syndrome = hec_syndrome(word)
+    if syndrome == 0:
+        return word
+    bit = SINGLE_BIT_SYNDROMES.get(syndrome)
+    return None if bit is None else word ^ (1 << bit)
 
 
 def decode_tlp_header(word):
@@ -544,16 +562,26 @@ class TunnelReceiver:
 
     def receive(self, tlp):
         word = tlp.beats[0]
+        header = (word >> 32) & ((1 << 96) - 1)
         fields = decode_tlp_header(word & 0xFFFFFFFF)
+        hec_good = fields["hec_good"]
+
+        # A bad HEC with a located error is charged by its corrected fields, and one
+        # whose error is not located is charged to no path.
+        if not hec_good:
+            located = locate_header_error(word & 0xFFFFFFFF)
+            if located is None:
+                self._count_drop()
+                return [("drop", None)]
+            fields = decode_tlp_header(located)
         pdf = fields["pdf"]
         engine = self.hopids.index(fields["hopid"]) if fields["hopid"] in self.hopids else None
-        header = (word >> 32) & ((1 << 96) - 1)
         usable = PDF_HEADER <= pdf <= PDF_LAST_BAD and not (pdf == PDF_HEADER and oversize(header))
 
         # Bad HEC
         # A disabled engine returns the credits of every TLP from its length field.
         credits = 1 if pdf == PDF_HEADER else data_tlp_credits(fields["length"])
-        if not fields["hec_good"]:
+        if not hec_good:
             self._count_drop()
             if engine is None:
                 return [("drop", engine)]
