@@ -16,7 +16,8 @@ top = "u3a_repair_tb"
 files = ["tb/u3a_tb_pkg.sv", "tb/u3a_repair_tb.sv"]
 plusargs = ["+test=disable_hub", "+test=disable_old_header", "+test=disable_tunnel", "+test=disable_readout",
             "+test=bad_hec_headers", "+test=bad_hec_data", "+test=ack_stall", "+test=ack_stall_lbad",
-            "+test=bad_hec_engines", "+test=orphan_data"]
+            "+test=bad_hec_engines", "+test=orphan_data", "+test=hopid_credit", "+test=hopid_data",
+            "+test=hec_doubt"]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1173,6 +1173,380 @@ module u3a_repair_tb;
     if (drops != 2 * USED) fail_run($sformatf("TUNNEL_DROPS %0d, expected %0d", drops, 2 * USED));
   endtask
 
+  // ONE-BIT CORRECTION AND TLPS IN DOUBT
+  // Each single-bit error of the 32 header bits has a syndrome of its own, so
+  // the block puts the bit back and charges the lost TLP to its true path. A
+  // TLP with two bits in error is in doubt and is charged to no path. Every
+  // step below counts the credits of each path exactly.
+  bit    credit_cap_on = 0;
+  string step = "";
+  int    step_pulses[PATHS];               // credit pulses of each path when the step began
+  int    step_back[PATHS];                 // credits each path must get back in the step
+  int    credits_lost[PATHS];              // credits the far side lost to TLPs in doubt
+  int    drops_expected = 0;
+
+  always @(posedge core_clk)
+    if (credit_cap_on)
+      for (int e = 0; e < PATHS; e++)
+        if (transport_credit[e] > 64)
+          fail_run($sformatf("%s: path %0d holds %0d credits on a buffer of 64 units", step, e, transport_credit[e]));
+
+  task automatic start_correction_run(longint limit);
+    watchdog = limit;
+    credit_cap_on = 0;
+    core_reset(1, 1, 1);
+    wait_home();
+    foreach (credits_lost[e]) credits_lost[e] = 0;
+    drops_expected = 0;
+    credit_cap_on = 1;
+  endtask
+
+  function automatic void begin_step(string what);
+    step = what;
+    for (int e = 0; e < PATHS; e++) begin
+      step_pulses[e] = credit_pulses[e];
+      step_back[e] = 0;
+    end
+  endfunction
+
+  function automatic void queue_step(ref tlp list[$]);
+    foreach (list[i]) begin
+      tunnel_stream.push_back(list[i]);
+      step_back[list[i].engine] += list[i].credits;
+    end
+  endfunction
+
+  function automatic void lose_credits(int e, int credits);
+    step_back[e] -= credits;
+    credits_lost[e] += credits;
+  endfunction
+
+  function automatic int path_holding(int e);
+    return e < ENGINES ? 64 - credits_lost[e] : 0;
+  endfunction
+
+  function automatic bit paths_settled();
+    if (tunnel_stream.size() != 0 || tunnel_sending != null) return 0;
+    for (int e = 0; e < PATHS; e++) if (transport_credit[e] < path_holding(e)) return 0;
+    return 1;
+  endfunction
+
+  task automatic end_step();
+    for (int i = 0; i < 4000 && !paths_settled(); i++) @(posedge core_clk);
+    wait_cycles(40);
+    for (int e = 0; e < PATHS; e++) begin
+      if (credit_pulses[e] - step_pulses[e] != step_back[e])
+        fail_run($sformatf("%s: path %0d got %0d credits back, expected %0d", step, e, credit_pulses[e] - step_pulses[e], step_back[e]));
+      if (transport_credit[e] != path_holding(e))
+        fail_run($sformatf("%s: path %0d holds %0d credits, expected %0d", step, e, transport_credit[e], path_holding(e)));
+    end
+  endtask
+
+  task automatic check_drops();
+    logic [31:0] drops;
+    ring_read(REG_TUNNEL_DROPS, drops);
+    if (drops != drops_expected) fail_run($sformatf("%s: TUNNEL_DROPS %0d, expected %0d", step, drops, drops_expected));
+  endtask
+
+  // The TLPs behind the lost one land in its units, so only the beats before
+  // it are known. The CRC-32 beat is the inverse of the good one for the beats
+  // that left.
+  task automatic check_doubt(int e, received r, packet p, int hseq, int lost, string what);
+    logic [31:0] state = 32'hFFFF_FFFF;
+    check_received(e, r, p, hseq, what);
+    foreach (p.beats[i]) begin
+      if (i < 16 * lost && r.beats[i] != p.beats[i]) fail_run($sformatf("%s: adapter %0d payload beat %0d differs", what, e, i));
+      state = u3a_tb_pkg::crc32_step(state, r.beats[i]);
+    end
+    if (r.crc != state) fail_run($sformatf("%s: adapter %0d CRC-32 %h, expected the inverted %h", what, e, r.crc, state));
+  endtask
+
+  // Queues TLPs of two lists in turn, so that both packets are open together.
+  function automatic void queue_mixed(ref tlp first[$], ref tlp second[$], input int lead);
+    tlp list[$];
+    for (int i = 0; i < lead && i < first.size(); i++) list.push_back(first[i]);
+    foreach (second[i]) list.push_back(second[i]);
+    for (int i = lead; i < first.size(); i++) list.push_back(first[i]);
+    queue_step(list);
+  endfunction
+
+  // HEADER TLPS WITH ONE BIT IN ERROR
+  // A header TLP of path 1 has each of its 32 header bits flipped in turn. The
+  // HopID bits name engines 0 and 3, engine 5 at eight engines, and no engine
+  // otherwise. Pairs of engines whose HopIDs differ in one bit then swap a
+  // header TLP and a data TLP outside a packet. Engine 4 is disabled last, so
+  // that its credits come from the corrected length.
+  task automatic test_hopid_credit();
+    int pairs[5][2] = '{'{0, 1}, '{0, 2}, '{0, 4}, '{1, 3}, '{2, 3}};
+    start_correction_run(20000);
+
+    // every header bit
+    for (int b = 0; b < 32; b++) begin
+      tlp list[$];
+      segment(make_packet(1, TYPE_TP, 0), 11'd17, 0, list);
+      damage(list[0], b);
+      if (b >= 16 && b <= 26) begin_step($sformatf("path 1 header TLP read as HopID %0d", 17 ^ (1 << (b - 16))));
+      else begin_step($sformatf("path 1 header TLP with header bit %0d flipped", b));
+      queue_step(list);
+      end_step();
+      drops_expected++;
+    end
+    check_drops();
+
+    // engines one bit apart
+    foreach (pairs[n]) begin
+      for (int side = 0; side < 2; side++) begin
+        int e = pairs[n][side];
+        int other = pairs[n][1 - side];
+        int b = $clog2((16 + e) ^ (16 + other));
+        tlp list[$];
+        segment(make_packet(e, TYPE_DP, 256), 11'(16 + e), 0, list);
+        damage(list[0], 16 + b);
+        damage(list[1], 16 + b);
+        begin_step($sformatf("engine %0d header and data TLPs read as HopID %0d", e, 16 + other));
+        queue_step(list);
+        end_step();
+        drops_expected += 2;
+      end
+    end
+    check_drops();
+
+    // disabled engine
+    ring_write(REG_ENABLE, ALL_ENABLED & ~(32'd1 << 4));
+    wait_cycles(20);
+    for (int b = 8; b < 16; b++) begin
+      tlp list[$];
+      segment(make_packet(4, TYPE_DP, 256), 11'd20, 0, list);
+      void'(list.pop_front());
+      damage(list[0], b);
+      begin_step($sformatf("engine 4 data TLP of length 256 read as %0d", 1 << (b - 8)));
+      queue_step(list);
+      end_step();
+      drops_expected++;
+    end
+    begin
+      int owners[6] = '{4, 4, 4, 4, 0, 0};
+      int lengths[6] = '{0, 100, 256, 0, 0, 256};
+      int flips[6] = '{15, 14, 16, 18, 18, 18};
+      string names[6] = '{"engine 4 header TLP of length 12 read as 140",
+                          "engine 4 data TLP of length 100 read as 36",
+                          "engine 4 data TLP read as HopID 21",
+                          "engine 4 header TLP read as HopID 16 of engine 0",
+                          "engine 0 header TLP read as HopID 20 of the disabled engine 4",
+                          "engine 0 data TLP read as HopID 20 of the disabled engine 4"};
+      foreach (owners[n]) begin
+        int e = owners[n];
+        tlp list[$];
+        segment(make_packet(e, TYPE_DP, lengths[n]), 11'(16 + e), 0, list);
+        if (lengths[n] > 0) void'(list.pop_front());
+        damage(list[0], flips[n]);
+        begin_step(names[n]);
+        queue_step(list);
+        end_step();
+        drops_expected++;
+      end
+    end
+    check_drops();
+    $display("%0d TLPs with one header bit flipped, each charged to its own path", drops_expected);
+  endtask
+
+  // DATA TLPS WITH ONE BIT IN ERROR
+  // Engine 2 loses a data TLP of a maximum packet in each round to a flipped
+  // HopID bit, and a TP header follows it. The first round names engine 0,
+  // whose four maximum packets then fill its buffer behind hub_out_ready, so
+  // that a credit returned in excess would let the far side overwrite a unit.
+  // The third round names engine 3 while a packet of its own is open. The
+  // second names no engine, and the fourth names engine 6 at eight engines.
+  task automatic test_hopid_data();
+    int lost_tlp[4] = '{1, 2, 3, 0};
+    int flips[4] = '{17, 20, 16, 18};
+    start_correction_run(20000);
+    foreach (lost_tlp[n]) begin
+      int hopid = 18 ^ (1 << (flips[n] - 16));
+      int base = hub_received[2].size();
+      packet p = make_packet(2, TYPE_DP, 1024);
+      packet tp = make_packet(2, TYPE_TP, 0);
+      packet other[$];
+      tlp list[$];
+      tlp mixed[$];
+      begin_step($sformatf("engine 2 data TLP %0d read as HopID %0d", lost_tlp[n], hopid));
+      segment(p, 11'd18, 0, list);
+      damage(list[1 + lost_tlp[n]], flips[n]);
+
+      if (n == 0) begin
+        @(posedge core_clk);
+        hub_ready_want = 0;
+        queue_step(list);
+        list.delete();
+        segment(tp, 11'd18, 0, list);
+        queue_step(list);
+        for (int i = 0; i < 4; i++) begin
+          other.push_back(make_packet(0, TYPE_DP, 1024));
+          list.delete();
+          segment(other[i], 11'd16, 0, list);
+          queue_step(list);
+        end
+        // hold hub_out until the far side has spent every credit of path 0
+        for (int i = 0; i < 3000 && (tunnel_stream.size() > 1 || tunnel_sending != null); i++) @(posedge core_clk);
+        wait_cycles(100);
+        hub_ready_want = 1;
+      end else if (n == 2) begin
+        other.push_back(make_packet(3, TYPE_DP, 1024));
+        other.push_back(make_packet(3, TYPE_TP, 0));
+        segment(other[0], 11'd19, 0, mixed);
+        queue_mixed(mixed, list, 2);
+        list.delete();
+        segment(tp, 11'd18, 0, list);
+        queue_step(list);
+        list.delete();
+        segment(other[1], 11'd19, 0, list);
+        queue_step(list);
+      end else begin
+        queue_step(list);
+        list.delete();
+        segment(tp, 11'd18, 0, list);
+        queue_step(list);
+      end
+
+      wait_received(2, base + 2, step);
+      check_damaged(2, hub_received[2][base], p, base % 16, lost_tlp[n], step);
+      check_whole(2, hub_received[2][base + 1], tp, (base + 1) % 16, step);
+      if (other.size() != 0) begin
+        int e = n == 0 ? 0 : 3;
+        wait_received(e, other.size(), step);
+        foreach (other[i]) check_whole(e, hub_received[e][i], other[i], i, $sformatf("%s, adapter %0d packet %0d", step, e, i));
+      end
+      end_step();
+      drops_expected++;
+      $display("%s: packet left damaged in its place, %0d credits back on path 2", step, step_back[2]);
+    end
+    check_drops();
+  endtask
+
+  // TLPS IN DOUBT
+  // Each engine in turn sends a TP header TLP in doubt, a maximum packet whose
+  // header TLP and second data TLP are in doubt, a maximum packet that loses a
+  // data TLP in doubt while a packet of a partner engine is open, one that
+  // loses its last data TLP before a TP header, and a whole maximum packet.
+  // The partner's HopID is two bits from the engine's own, and those two bits
+  // are flipped in the TLP lost inside the packet.
+  int doubt_pairs[9][2] = '{'{16, 17}, '{17, 26}, '{16, 12}, '{3, 20}, '{0, 7}, '{9, 15}, '{29, 22}, '{27, 10}, '{5, 31}};
+  int partners[5] = '{3, 2, 1, 0, 1};
+
+  function automatic void doubt(tlp t, int pair);
+    damage(t, doubt_pairs[pair % 9][0]);
+    damage(t, doubt_pairs[pair % 9][1]);
+  endfunction
+
+  task automatic test_hec_doubt();
+    start_correction_run(30000);
+    for (int e = 0; e < USED; e++) begin
+      int partner = partners[e];
+      int apart = (16 + e) ^ (16 + partner);
+      int lost = e % 3;
+      int base = hub_received[e].size();
+      int partner_base = hub_received[partner].size();
+      packet damaged[2];
+      packet closing = make_packet(e, TYPE_TP, 0);
+      packet last = make_packet(e, TYPE_DP, 1024);
+      packet partner_packets[2];
+
+      // header TLP in doubt
+      begin
+        tlp list[$];
+        begin_step($sformatf("engine %0d header TLP in doubt", e));
+        segment(make_packet(e, TYPE_TP, 0), 11'(16 + e), 0, list);
+        doubt(list[0], 4 * e);
+        queue_step(list);
+        lose_credits(e, 1);
+        end_step();
+        drops_expected++;
+      end
+
+      // orphans behind a header TLP in doubt
+      begin
+        tlp list[$];
+        begin_step($sformatf("engine %0d packet with its header TLP in doubt", e));
+        segment(make_packet(e, TYPE_DP, 1024), 11'(16 + e), 0, list);
+        doubt(list[0], 4 * e + 1);
+        doubt(list[2], 4 * e + 2);
+        queue_step(list);
+        lose_credits(e, 5);
+        end_step();
+        if (hub_received[e].size() != base || hub_open[e] != null)
+          fail_run($sformatf("%s: adapter %0d sent a packet of it", step, e));
+        drops_expected += 2;
+        check_drops();
+      end
+
+      // data TLPs in doubt inside packets
+      begin
+        tlp list[$];
+        tlp mixed[$];
+        begin_step($sformatf("engine %0d data TLPs in doubt", e));
+        damaged[0] = make_packet(e, TYPE_DP, 1024);
+        damaged[1] = make_packet(e, TYPE_DP, 1024);
+        partner_packets[0] = make_packet(partner, TYPE_DP, 1024);
+        partner_packets[1] = make_packet(partner, TYPE_TP, 0);
+        segment(damaged[0], 11'(16 + e), 0, list);
+        for (int b = 0; b < 11; b++) if (apart[b]) damage(list[1 + lost], 16 + b);
+        segment(partner_packets[0], 11'(16 + partner), 0, mixed);
+        queue_mixed(mixed, list, 2);
+        list.delete();
+        segment(damaged[1], 11'(16 + e), 0, list);
+        doubt(list[4], 4 * e + 3);
+        queue_step(list);
+        list.delete();
+        segment(closing, 11'(16 + e), 0, list);
+        queue_step(list);
+        list.delete();
+        segment(last, 11'(16 + e), 0, list);
+        queue_step(list);
+        list.delete();
+        segment(partner_packets[1], 11'(16 + partner), 0, list);
+        queue_step(list);
+
+        wait_received(e, base + 4, step);
+        wait_received(partner, partner_base + 2, step);
+        check_doubt(e, hub_received[e][base], damaged[0], base % 16, lost, $sformatf("%s, data TLP %0d", step, lost));
+        check_doubt(e, hub_received[e][base + 1], damaged[1], (base + 1) % 16, 3, $sformatf("%s, last data TLP", step));
+        check_whole(e, hub_received[e][base + 2], closing, (base + 2) % 16, $sformatf("%s, TP header behind", step));
+        check_whole(e, hub_received[e][base + 3], last, (base + 3) % 16, $sformatf("%s, packet after", step));
+        foreach (partner_packets[i])
+          check_whole(partner, hub_received[partner][partner_base + i], partner_packets[i], (partner_base + i) % 16,
+                      $sformatf("%s, partner packet %0d", step, i));
+        end_step();
+        drops_expected += 2;
+        check_drops();
+      end
+      $display("engine %0d: 5 TLPs in doubt dropped, 2 packets damaged in place, %0d credits lost on path %0d",
+               e, credits_lost[e], e);
+    end
+
+    // disabled engine
+    ring_write(REG_ENABLE, ALL_ENABLED & ~(32'd1 << 4));
+    wait_cycles(20);
+    begin
+      tlp list[$];
+      tlp stray[$];
+      begin_step("TLPs in doubt toward the disabled engine 4");
+      segment(make_packet(4, TYPE_DP, 256), 11'd20, 0, list);
+      doubt(list[0], 5);
+      doubt(list[1], 3);
+      queue_step(list);
+      lose_credits(4, 5);
+      segment(make_packet(1, TYPE_DP, 256), 11'd17, 0, stray);
+      void'(stray.pop_front());
+      damage(stray[0], 16);
+      damage(stray[0], 18);
+      queue_step(stray);
+      lose_credits(1, 4);
+      end_step();
+      drops_expected += 3;
+      check_drops();
+    end
+  endtask
+
   // ACKNOWLEDGE QUEUE
   // The hub resends its eight unacknowledged headers each time its retry
   // timer of 200 cycles expires while hub_out_ready is low. Rounds with 14, 13
@@ -1258,6 +1632,9 @@ module u3a_repair_tb;
       "bad_hec_data": test_bad_hec_data();
       "bad_hec_engines": test_bad_hec_engines();
       "orphan_data": test_orphan_data();
+      "hopid_credit": test_hopid_credit();
+      "hopid_data": test_hopid_data();
+      "hec_doubt": test_hec_doubt();
       "ack_stall": test_ack_stall(0);
       "ack_stall_lbad": test_ack_stall(1);
       default: fail_run($sformatf("unknown test %s", test));
