@@ -538,6 +538,14 @@ module u3a_tunnel_if
   assign beat_dropped = gather_drop | skid_head_drop;
 
   assign skid_empty = skid_count == '0;
+
+  // Both moved counts are formed ahead of tunnel_out_ready, which only picks one.
+  logic [4:0]                   skid_count_up;
+  logic [4:0]                   skid_count_down;
+
+  assign skid_count_up = skid_count + 5'd1;
+  assign skid_count_down = skid_count - 5'd1;
+
   assign port_free = ~tunnel_out_valid | tunnel_out_ready;
   assign skid_push = gather_valid & ~(port_free & skid_empty) & ~gather_drop;
   assign skid_pop = ~skid_empty & (port_free | skid_head_drop);
@@ -549,7 +557,8 @@ module u3a_tunnel_if
       skid_count <= '0;
       skid_live <= '0;
     end else begin
-      skid_count <= skid_count + 5'(skid_push) - 5'(skid_pop);
+      if (skid_push && !skid_pop) skid_count <= skid_count_up;
+      else if (skid_pop && !skid_push) skid_count <= skid_count_down;
       for (int i = 0; i < SKID_DEPTH; i++) begin
         if (gather_valid && skid_write[i]) skid_live[i] <= gather_live;
         else if (!engine_enabled(skid_engine[i])) skid_live[i] <= 1'b0;
