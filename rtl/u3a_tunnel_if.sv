@@ -138,12 +138,44 @@ module u3a_tunnel_if
     rx_bytes <= tunnel_in_bytes;
   end
 
-  // HEADER CHECK
-  // The HEC, PDF and HopID compares are registered before they are combined, because
-  // the credit add behind them does not fit in the cycle after the port register.
+  // SYNDROME STAGE
+  // The HEC syndrome, the same syndrome without the HopID field, and the PDF
+  // check are registered near the port, because the check stage sits with the
+  // HopID registers near the middle of the block.
+  localparam logic [23:0] HOPID_FIELD = 24'h07FF00;   // bits [26:16] of the header
+
+  logic                   syndrome_valid;
+  logic [127:0]           syndrome_data;
+  logic                   syndrome_sop;
+  logic                   syndrome_eop;
+  logic [3:0]             syndrome_bytes;
+  logic [7:0]             syndrome_full;
+  logic [7:0]             syndrome_partial;
+  logic                   syndrome_pdf_known;
+
+  always_ff @(posedge clk) begin
+    if (reset) syndrome_valid <= 1'b0;
+    else syndrome_valid <= rx_valid;
+  end
+
   // A header TLP whose DP header is longer than 1,024 bytes is handled as one with a
   // reserved PDF: it is dropped and counted, and its credit is returned. The data
   // TLPs behind it then find no open packet and are discarded.
+  always_ff @(posedge clk) begin
+    if (rx_valid) begin
+      syndrome_data <= rx_data;
+      syndrome_sop <= rx_sop;
+      syndrome_eop <= rx_eop;
+      syndrome_bytes <= rx_bytes;
+      syndrome_full <= hec_parallel(rx_data[31:8]) ^ rx_data[7:0];
+      syndrome_partial <= hec_parallel(rx_data[31:8] & ~HOPID_FIELD) ^ rx_data[7:0];
+      syndrome_pdf_known <= rx_data[31:28] >= PDF_HEADER && rx_data[31:28] <= PDF_LAST_BAD
+                            && !(rx_data[31:28] == PDF_HEADER && rx_data[36:32] == TYPE_DP
+                                 && rx_data[79:64] > 16'd1024);
+    end
+  end
+
+  // HEADER CHECK
   // The HEC locates a single-bit error anywhere in the 32 header bits. A TLP is
   // taken for engine e when its header with e's HopID in the HopID field is a code
   // word and the two HopIDs differ in at most one bit, or when the HopIDs are equal
@@ -151,9 +183,9 @@ module u3a_tunnel_if
   // no corrected HopID is built in the cycle. A TLP whose error is not located
   // matches no engine, so no path is charged for it. A matched TLP with a bad HEC
   // goes to its engine marked lost, because only the transmit path knows whether
-  // it fell inside an open packet and what it cost.
-  localparam logic [23:0] HOPID_FIELD = 24'h07FF00;   // bits [26:16] of the header
-
+  // it fell inside an open packet and what it cost. The compares are registered
+  // before they are combined, because the credit add behind them does not fit in
+  // the same cycle.
   function automatic logic at_most_one(input logic [10:0] bits);
     logic seen;
     logic two;
@@ -166,31 +198,26 @@ module u3a_tunnel_if
     return ~two;
   endfunction
 
-  logic [7:0]             rx_syndrome;
-  logic [7:0]             rx_partial;      // syndrome without the HopID field
-  logic [7:0]             rx_flip;         // located error in the length field
-  logic                   rx_outside;      // located error outside the HopID field
-  logic [ENGINES-1:0]     rx_match;
-
-  assign rx_syndrome = hec_parallel(rx_data[31:8]) ^ rx_data[7:0];
-  assign rx_partial = hec_parallel(rx_data[31:8] & ~HOPID_FIELD) ^ rx_data[7:0];
+  logic [7:0]             length_flip;     // located error in the length field
+  logic                   outside;         // located error outside the HopID field
+  logic [ENGINES-1:0]     match;
 
   always_comb begin
-    rx_outside = 1'b0;
+    outside = 1'b0;
     for (int i = 0; i < 8; i++) begin
-      rx_flip[i] = rx_syndrome == HEC_SYNDROMES[i];
-      if (rx_syndrome == 8'd1 << i) rx_outside = 1'b1;
+      length_flip[i] = syndrome_full == HEC_SYNDROMES[i];
+      if (syndrome_full == 8'd1 << i) outside = 1'b1;
     end
     for (int i = 0; i < 24; i++) begin
-      if (!HOPID_FIELD[i] && rx_syndrome == HEC_SYNDROMES[i]) rx_outside = 1'b1;
+      if (!HOPID_FIELD[i] && syndrome_full == HEC_SYNDROMES[i]) outside = 1'b1;
     end
   end
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      rx_match[e] = (rx_partial == hec_parallel({5'd0, hopid_in[e], 8'd0})
-                     && at_most_one(hopid_in[e] ^ rx_data[26:16]))
-                  || (hopid_in[e] == rx_data[26:16] && rx_outside);
+      match[e] = (syndrome_partial == hec_parallel({5'd0, hopid_in[e], 8'd0})
+                  && at_most_one(hopid_in[e] ^ syndrome_data[26:16]))
+               || (hopid_in[e] == syndrome_data[26:16] && outside);
     end
   end
 
@@ -206,22 +233,20 @@ module u3a_tunnel_if
 
   always_ff @(posedge clk) begin
     if (reset) check_valid <= 1'b0;
-    else check_valid <= rx_valid;
+    else check_valid <= syndrome_valid;
   end
 
-  // The stage loads only with a beat, since every reader of it waits for check_valid.
+  // The stages load only with a beat, since every reader of them waits for a valid bit.
   always_ff @(posedge clk) begin
-    if (rx_valid) begin
-      check_data <= rx_data;
-      check_sop <= rx_sop;
-      check_eop <= rx_eop;
-      check_bytes <= rx_bytes;
-      check_hec_good <= rx_syndrome == '0;
-      check_pdf_known <= rx_data[31:28] >= PDF_HEADER && rx_data[31:28] <= PDF_LAST_BAD
-                         && !(rx_data[31:28] == PDF_HEADER && rx_data[36:32] == TYPE_DP
-                              && rx_data[79:64] > 16'd1024);
-      check_cost <= data_tlp_credits(rx_data[15:8] ^ rx_flip);
-      check_match <= rx_match;
+    if (syndrome_valid) begin
+      check_data <= syndrome_data;
+      check_sop <= syndrome_sop;
+      check_eop <= syndrome_eop;
+      check_bytes <= syndrome_bytes;
+      check_hec_good <= syndrome_full == '0;
+      check_pdf_known <= syndrome_pdf_known;
+      check_cost <= data_tlp_credits(syndrome_data[15:8] ^ length_flip);
+      check_match <= match;
     end
   end
 
