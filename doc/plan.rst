@@ -258,9 +258,10 @@ Fixes by class
 * Port paths. The hub side keeps +47 ps at placement. The tunnel input path
   from ``tunnel_out_ready`` to the skid count keeps +6.7 ps. Only
   ``reserved`` takes the transfer a cycle late, and ``skid_count`` takes
-  ``tunnel_out_ready`` in the same cycle, through the pop and its 5-bit sum
-  (design review, G2). If a layout misses there, ``tunnel_out_ready`` would
-  select between two sums computed ahead of it. The hold cell that 1.3 put on
+  ``tunnel_out_ready`` in the same cycle (design review, G2). Since release
+  1.5, whose first placement missed there by 6.6 ps through the pop and a
+  5-bit sum, ``tunnel_out_ready`` selects between two sums computed ahead of
+  it. The hold cell that 1.3 put on
   this path is taken up below (Port input hold).
 * Header bound. The arbiter's path from the TLP credits meets by +24.7 ps,
   and the latency of 7 cycles is unchanged.
@@ -636,9 +637,17 @@ waits for a TLP that is streaming out of its tile, at most 17 beats after
 its grant (``rx_reset``), so that TLP leaves whole. Dropped beats come off
 the tunnel arbiter's reserved count, so its grant schedule stays exact.
 
-Bad HEC. A TLP whose HEC fails now goes to the engine that its HopID names,
-marked lost, because only the transmit path knows whether it falls inside an
-open packet. Its beats give its cost, one unit for one beat and
+Bad HEC. A TLP whose HEC fails now goes to the engine that its corrected
+HopID names, marked lost, because only the transmit path knows whether it
+falls inside an open packet. The HEC's polynomial 0x07 has distance 4 over
+the 32 header bits, so its syndrome locates a single-bit error, and a TLP
+whose syndrome locates none is charged to no path. Engine e is matched when
+the header with e's HopID in its HopID field is a code word and the two
+HopIDs differ in at most one bit, or when they are equal and the syndrome
+locates an error outside the field, so no corrected HopID is built. The
+syndromes are registered in a stage next to the port, because the check
+stage sits with the HopID registers near the middle of the block and the
+match from the port register missed placement by up to 173 ps there. Its beats give its cost, one unit for one beat and
 ``max(1, ceil((b-1)/4))`` otherwise, which equals its cost by length for
 every legal TLP. Inside an open packet the lost units are skipped, so the
 later data TLPs land where the far adapter put them. The packet's end is
@@ -695,8 +704,8 @@ unit                  one per job
                               register
 ``u3a_tunnel_if``     block   tunnel-out arbiter, path credit counters, gather,
                               21-entry skid and port register, tunnel-in port
-                              register, check stage, HopID routing, credit
-                              returns
+                              register, syndrome and check stages, HopID
+                              routing, credit returns
 ``u3a_ring_node``     block   ring node on ``ring_clk``
 ``u3a_ring_cdc``      block   request and acknowledge crossing between the ring
                               node and the register file
@@ -816,11 +825,11 @@ needs a header slot only.
 Tunnel to hub
 -------------
 
-``u3a_tunnel_if`` registers each tunnel-in beat at the port, then registers
-the HEC, PDF and HopID compares and the credit cost in a stage of their own,
-and passes the TLP to the engine whose ingress HopID matches. The check stage
-was added to close placed timing (run placement_timing), which costs nothing
-because tunnel-in has no latency bound.
+``u3a_tunnel_if`` registers each tunnel-in beat at the port, then its HEC
+syndromes and PDF check, then the HopID match and the credit cost, and
+passes the TLP to the engine that matches. The check stage was added to
+close placed timing (run placement_timing) and the syndrome stage in release
+1.5, which costs nothing because tunnel-in has no latency bound.
 
 ``u3a_tx_path`` writes the TLP to the transmit buffer, which wins that buffer's
 port against hub-out reads. A read that loses only delays a hub-out beat, and
