@@ -396,8 +396,9 @@ beat has been built inside the block, before that beat is transferred. The
 credit of a header TLP returns once the header has been read and acknowledged.
 The units of a packet that lost a data TLP on the way, the lost TLP's units
 included, are freed and returned in the same way. A lost TLP outside an open
-packet, and a lost header TLP, returns its credits at once (see Tunnel-in
-handling).
+packet, and a lost header TLP, returns its credits at once. The credits of a
+TLP in doubt come back only with the open packet that it belonged to (see
+Tunnel-in handling).
 
 Initial credits are pulses without a handshake, so each side sends them only
 after it has seen the other side's ready. The block sends its 64 initial
@@ -447,13 +448,16 @@ discarded in this way, whatever lengths they carry. A header TLP arrives
 only after the last data TLP of the packet before it on its path, so an
 oversize header TLP never meets an open packet.
 
-A TLP with a bad HEC was damaged on the way, and of its header fields only the
-HopID is used. The TLP is charged to the path of the engine that its HopID
-names. For an enabled engine its beats give its kind and cost. A TLP of one
-beat is taken as a header TLP, and a longer one as a data TLP (see Path
-credits). A disabled engine returns the credits that its length field gives,
-as for its other TLPs. A bad HEC whose error lies in the HopID field can
-therefore charge another path, or none.
+A TLP with a bad HEC was damaged on the way. Its syndrome, the HEC of the
+received bits [31:8] XOR the received HEC, locates any single-bit error in the
+32 header bits, because each such error gives a syndrome of its own and no
+error of two bits gives zero or one of those 32 syndromes. For a located error
+the block takes the HopID and length with that bit flipped back, and charges
+the TLP to the path of the engine that this HopID names, or to none if no
+engine has it. For an enabled engine the TLP's beats give its kind and cost. A
+TLP of one beat is taken as a header TLP, and a longer one as a data TLP (see
+Path credits). A disabled engine returns the credits that the corrected length
+gives, as for its other TLPs.
 
 A data TLP lost in this way inside an open packet keeps its place in the
 buffer. The packet's later data TLPs land in their own units, and the packet
@@ -464,6 +468,23 @@ seen. A header TLP, or a lost TLP of one beat, that arrives while a packet of
 its path is open ends that packet in the same way first, since the packet's
 last data TLP was lost. So does a last data TLP that does not start where its
 header's length puts it.
+
+A TLP whose syndrome locates no single-bit error, such as one with two bits in
+error, is in doubt. It is charged to no path, and none of its beats reaches an
+engine. A data TLP in doubt leaves its packet short. The packet ends as one
+that lost a data TLP (above) when its last data TLP arrives out of place or
+the next header TLP of its path arrives, and its units are returned as usual,
+those of the TLP in doubt included. Its payload from the TLP in doubt on is
+undefined. The credits of a header TLP in doubt, and of a data TLP in doubt
+outside an open packet, are not returned, so the far side of the path holds
+that many fewer until a core reset or until the engine is disabled and enabled
+again. The data TLPs behind a header TLP in doubt are discarded with their
+credits returned, as above, unless a packet of their path is still open
+because its last data TLP was in doubt too. That packet then takes them, and
+their credits are not returned. It ends with a good verdict if the last of
+them starts where its header's length puts it, so two TLPs in doubt on one
+path can give a packet a wrong payload with a good CRC-32. An error of three
+or more bits can be located wrongly and charge another path.
 
 The far adapter cuts each packet into data TLPs by its header's length, so
 the data TLPs of a packet with a length of 1,024 or less add up to that
