@@ -246,9 +246,10 @@ A type-1 credit stands for a header slot and a reservation of 64 beats (a
 maximum payload) in the receive data buffer, so four type-1 credits reserve the
 whole buffer. It is returned once the header and the last TLP of its payload
 have left on ``tunnel_out``, or once the header has left for a DP header of
-length zero. The credit of an oversize header is owed from the second cycle
-after the header and leaves as the next LCRD of its engine after those
-already chosen for ``hub_out`` (see Hub-out order). The hub must hold a credit
+length zero. The credit of an oversize header is owed from the third cycle
+after the header and leaves as the next LCRD of its engine, after those
+already chosen for ``hub_out`` (see Hub-out order) and at most one LCRD that
+the engine already holds ready for ``hub_out``. The hub must hold a credit
 of the matching type for each new header it sends. A header sent without one
 is outside the protocol.
 
@@ -419,9 +420,14 @@ grant. An engine whose ingress queue holds hub beats is not granted a data TLP
 until that queue is empty.
 
 An engine's next header reaches the head of its list one cycle after the grant
-of the engine's previous TLP, or six cycles after it when the header waits in
-the header memory. A header TLP that follows a TLP of its own engine can
-therefore wait behind one data TLP of another engine granted in between.
+of the engine's previous TLP when it waits in the engine's five-entry header
+queue, and six cycles after it when it waits in the header memory. The memory
+is read only once the queue is empty, and the queue writes each header into
+the memory in two cycles, so headers that arrive around the grant can hold
+the next one back until 20 cycles after the grant. A header TLP that follows a
+TLP of its own engine can therefore wait behind the data TLPs of other engines
+granted in those cycles, up to eight when they are short (nine at eight
+engines).
 
 The arbiter grants while a maximum TLP still fits in its 22-beat skid and port
 register, so it picks ahead during a ``tunnel_out_ready`` stall. The TLPs
