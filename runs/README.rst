@@ -9,7 +9,7 @@ the flow's figures after the repair that follows the functional ECO of
 release 1.3. From grade_1500 on, the period is 667 ps, and the sign-off rows
 of its trials ran only the slack and electrical checks. The rows of
 derivative_8e are the eight-engine derivative at 709 ps, and so is the
-derivative row of release_1_5. A dash marks a figure
+derivative rows of release_1_5 and hec_locate. A dash marks a figure
 that the run did not reach. Area is cells and macros, from synthesis (syn) or
 from the placed design (pl).
 
@@ -73,4 +73,14 @@ release_1_5, derivative           GDS          +16.1    0        +3.3     -     
 release_1_5, derivative           sign-off     +16.4    0        +3.3     -         -     -
 release_1_5, a5d9933 at 667 ps    sign-off     +19.1    0        +4.5     0 short   0     38,182 pl
 release_1_5, a5d9933 at 709 ps    sign-off     +53.5    0        +4.5     0 short   0     38,182 pl
+hec_locate, corrected HopID       placement    -144.5   -24,272  -        -         -     -
+hec_locate, match                 placement    -6.6     -20.4    -        -         -     -
+hec_locate, match and skid count  placement    -172.9   -24,220  -        -         -     -
+hec_locate, syndrome stage        placement    +14.0    0        -        -         -     -
+hec_locate, syndrome stage        GDS          +27.1    0        +6.1     -         0     -
+hec_locate, derivative            placement    +12.7    0        -        -         -     -
+hec_locate, derivative            GDS          +14.9    0        +4.6     -         0     -
+hec_locate, derivative            sign-off     +16.1    0        +5.2     -         -     -
+hec_locate, 04852ba at 667 ps     sign-off     +37.8    0        +7.4     0 short   0     37,983 pl
+hec_locate, 04852ba at 709 ps     sign-off     +60.4    0        +7.4     0 short   0     37,983 pl
 ================================= ============ ======== ======== ======== ========= ===== ============
