@@ -16,18 +16,23 @@ it from the same RTL at 709 ps (`make final-8e`, below).
 RTL (a disabled engine's queued beats and TLPs, a disable during a TLP's
 read-out, a TLP with a bad HEC on tunnel_in, and the acknowledge queue behind
 a long hub_out stall) and lays the part out again in 1.4's outline and pins.
-`make signoff` on a clean checkout of commit `a5d9933`, with `build/` empty,
-built the layout, its GDS and views, and ran both sign-off configurations and
-every own check in 171 minutes (run release_1_5 in `runs/release_1_5.rst`,
-figures in `runs/signoff.csv`). Both grades gave SIGNOFF OPEN: every check
-passed but four items that stand in `signoff/pending`. The locked testbench
-sends its TLPs with a bad HEC without spending path credits, and the repaired
-design returns those credits, so its errors run fails, and coverage, mutants
-and the errors run on the netlists, which need it, give no verdict. No
-release run was made, because a release run allows nothing open. Release 1.4
-(`1504f6d`) stays the last release signed off. Later commits change only the
-repair testbench, the models and documents, and build the same layout. The
-figures below come from that run at 667 ps unless another run is named.
+A TLP with a bad HEC is charged to a path only where the HEC syndrome
+locates its error, and the syndromes are registered in a tunnel-in stage of
+their own. `make signoff` on a clean checkout of commit `04852ba`, with
+`build/` empty, built the layout, its GDS and views, and ran both sign-off
+configurations and every own check in 184 minutes (run hec_locate in
+`runs/hec_locate.rst`, figures in `runs/signoff.csv`). Both grades gave
+SIGNOFF OPEN: every check passed but four items that stand in
+`signoff/pending`. The locked testbench's errors run inverts all eight HEC
+bits of a header TLP and expects its credit back on its path, but that
+syndrome is also the one of two-bit errors in the HopID field, so the design
+charges the TLP to no path and the run waits for the credit until its
+watchdog. Coverage, mutants and the errors run on the netlists, which need
+that run, give no verdict. No release run was made, because a release run
+allows nothing open. Release 1.4 (`1504f6d`) stays the last release signed
+off. Later commits change the flow's final report, documents and run records,
+and build the same layout (routed DEF equal in CI of `b576425`). The figures
+below come from that run at 667 ps unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -36,44 +41,41 @@ figures below come from that run at 667 ps unless another run is named.
 | header latency, hub_in to tunnel_out | at most 9 cycles | 7 | bench latency |
 | LGOOD latency | at most 7 cycles | 4 | bench latency |
 | BIST of all macros, start to last result read | under 50,000 cycles | 5,757; the bist run also passes on the routed netlist | bench bist, sign-off gatesim |
-| setup slack at SS, 5% OCV, every mode | not negative | +19.1 ps at 667 ps, +53.5 ps at 709 ps | sign-off slack of each grade |
-| hold slack at FF, every mode | not negative | +4.5 ps | sign-off slack |
-| clock slew at TT, port skew at SS | 60 ps, 33.4 ps (5% of 667 ps) | 44.0 ps, 20.8 ps | sign-off clocks |
-| longest scan chain | at most 1,000 flops | 818 (42 chains) | scan shift check |
-| SLVT share of cells | at most 25% | 11.1% of 108,514 cells | `scripts/vt_share.py` on the routed DEF |
-| static IR drop | at most 3% per rail | 1.41% VDD, 1.59% VSS | sign-off ir at 667 ps |
+| setup slack at SS, 5% OCV, every mode | not negative | +37.8 ps at 667 ps, +60.4 ps at 709 ps | sign-off slack of each grade |
+| hold slack at FF, every mode | not negative | +7.4 ps | sign-off slack |
+| clock slew at TT, port skew at SS | 60 ps, 33.4 ps (5% of 667 ps) | 42.6 ps, 18.2 ps | sign-off clocks |
+| longest scan chain | at most 1,000 flops | 817 (42 chains) | scan shift check |
+| SLVT share of cells | at most 25% | 10.2% of 109,330 cells | `scripts/vt_share.py` on the routed DEF |
+| static IR drop | at most 3% per rail | 1.14% VDD, 1.31% VSS | sign-off ir at 667 ps |
 | DRC, LVS | as a stock block | pass | sign-off drc, lvs |
 | coverage, lines and branches | 90% | no figure, pending: the locked errors run fails | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 | no figure, pending: the locked errors run fails | sign-off mutants |
-| repair testbench, ten runs | every run passes | pass at five and eight engines; each run fails on 1.4's RTL | `make repair-bench` in CI of `ad48f69` |
-| workload power at TT, sum over instances | at most 100 mW | 65.6 mW at 667 ps | sign-off power, `scripts/power_groups.py` |
-| hold cells in the routed layout | at most 6,000 | 2,344 | `make hold-cells` |
+| repair testbench, 13 runs | every run passes | pass at five and eight engines; each run fails on the RTL before its repair | `make repair-bench` in CI of `b576425` |
+| workload power at TT, sum over instances | at most 100 mW | 66.5 mW at 667 ps | sign-off power, `scripts/power_groups.py` |
+| hold cells in the routed layout | at most 6,000 | 1,800 | `make hold-cells` |
 | outline, pins and pin positions | those of 1.3 | equal, 792 pins | `scripts/pin_list.py` |
 | die area | 58,636.8 um2 | 58,636.8 um2 (379.885 x 154.354 um) | sign-off goals |
 
-Setup at 667 ps ends at +19.1 ps in engine 2's transmit path, from the
-payload read address to the free pointer of its buffer units, a path that
-carries one hold cell. The next is a transmit buffer read into the out
-register (+19.6 ps, one hold cell). 1.4's worst path, the header bound
-through the tunnel arbiter, no longer leads. Hold at FF ends at +4.5 ps on
-a scan input into a chain's first flop (`scan_in[28]`) and at +5.9 ps on
-`tunnel_in_valid` into the tunnel-in register. The five worst paths of each
-are listed in `runs/release_1_5.rst`.
+Setup at 667 ps ends at +37.8 ps in engine 3's transmit path, from the
+send unit to the read pipeline's count, and the next four lie within 2 ps of
+it in the transmit and receive paths. Hold at FF ends at +7.4 ps on scan
+inputs inside the receive path. The five worst paths of each are listed in
+`runs/hec_locate.rst`.
 
 ## Eight-engine derivative
 
 **Derivative, release 2.0 candidate: not signed off.** The derivative has
 eight engines and all 48 macros in its own outline of 466.393 x 189.184 um
 (88,234.1 um2), the same port list and pin sides, at 709 ps (configuration
-`tranas_u3a_8e`, `design_8e.json`, `flow/config_8e.mk`). With the repairs of
-1.5 it has been through what CI runs: its locked bench, its repair
+`tranas_u3a_8e`, `design_8e.json`, `flow/config_8e.mk`). On the RTL of
+`04852ba` it has been through what CI runs: its locked bench, its repair
 testbench, the flow to GDS, the early sign-off on the placed DEF and every
-own check of the layout, on a clean clone with an empty HOME, and sign-off's
-slack and electrical checks passed on that layout. It has had no whole
-sign-off run on this RTL. The whole run of 1.4's RTL (trial3, commit
-`b435913`) gave setup +23.0 ps and hold +3.6 ps at sign-off and failed only
-its goals (`runs/derivative_8e.rst`). On the repaired RTL the locked errors
-run fails as at five engines, and credit_delay still reads 19.99 Gb/s.
+own check of the layout, on a clean clone of `b576425` with an empty HOME.
+Sign-off's slack and electrical checks passed on that layout (run
+hec_locate in `runs/hec_locate.rst`). It has had no whole sign-off run since
+1.4's RTL (trial3, commit `b435913`, setup +23.0 ps and hold +3.6 ps, failing
+only its goals, `runs/derivative_8e.rst`). The locked errors run fails as at
+five engines, and credit_delay still reads 19.99 Gb/s.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -83,50 +85,50 @@ run fails as at five engines, and credit_delay still reads 19.99 Gb/s.
 | LGOOD latency | at most 7 cycles | 4 | bench latency |
 | header latency under load | at most 31 cycles | 23 | bench workload |
 | BIST of 48 macros, start to last result read | under 50,000 cycles | 5,924 | bench bist |
-| setup slack at placement, 709 ps | not negative | +12.6 ps | placement gate |
-| setup and hold after routing, flow's own | not negative | +16.1 ps, +3.3 ps | flow, ECO stage |
-| setup slack at SS, hold slack at FF, every mode | not negative | +16.4 ps, +3.3 ps | sign-off slack and electrical only |
-| longest scan chain | at most 1,000 flops | 862 (60 chains) | scan shift check |
-| SLVT share of cells | at most 25% | 10.2% of 170,374 cells | `scripts/vt_share.py` |
-| repair testbench, ten runs | every run passes | pass | `make repair-bench-8e` |
+| setup slack at placement, 709 ps | not negative | +12.7 ps | placement gate |
+| setup and hold after routing, flow's own | not negative | +14.9 ps, +4.6 ps | flow, ECO stage |
+| setup slack at SS, hold slack at FF, every mode | not negative | +16.1 ps, +5.2 ps | sign-off slack and electrical only |
+| longest scan chain | at most 1,000 flops | 864 (60 chains) | scan shift check |
+| SLVT share of cells | at most 25% | 10.5% of 172,810 cells | `scripts/vt_share.py` |
+| repair testbench, 13 runs | every run passes | pass | `make repair-bench-8e` |
 | die area | 88,234.1 um2 (62% from its synthesis) | 88,234.1 um2 | outline |
 
 ## Five against eight engines
 
 | figure | five engines (release 1.5) | eight engines (derivative) | run |
 |---|---|---|---|
-| synthesized cells | 92,201 (667 ps) | 140,889 (709 ps) | sign-off design, synthesis |
-| routed standard cells | 108,514 | 170,374 | `scripts/vt_share.py` |
+| synthesized cells | 92,780 (667 ps) | 141,611 (709 ps) | sign-off size |
+| routed standard cells | 109,330 | 172,810 | `scripts/vt_share.py` |
 | macros | 30 | 48 | |
 | die area | 58,636.8 um2 | 88,234.1 um2 | outline |
-| standard cells in the core, synthesis | 29.3% | 29.5% | `make utilization`, `make utilization-8e` |
-| setup slack at placement | +7.0 ps at 667 ps | +12.6 ps at 709 ps | placement gate |
-| SLVT share | 11.1% | 10.2% | `scripts/vt_share.py` |
+| standard cells in the core, synthesis | 29.5% | 29.6% | `make utilization`, `make utilization-8e` |
+| setup slack at placement | +14.0 ps at 667 ps | +12.7 ps at 709 ps | placement gate |
+| SLVT share | 10.2% | 10.5% | `scripts/vt_share.py` |
 | BIST cycles | 5,757 (667 ps bench) | 5,924 | bench bist |
-| scan chains, longest | 42, 818 | 60, 862 | scan shift check |
+| scan chains, longest | 42, 817 | 60, 864 | scan shift check |
 | header and LGOOD latency | 7 and 4 cycles | 7 and 4 cycles | bench latency |
 | rate, workload and credits 1.2 us late | 20.00, 20.00 Gb/s | 20.00, 19.99 Gb/s | bench |
 
 ## Release 1.5 against release 1.4
 
-| figure | 1.4 (`1504f6d`) | 1.5 (`a5d9933`) | run |
+| figure | 1.4 (`1504f6d`) | 1.5 (`04852ba`) | run |
 |---|---|---|---|
-| synthesized cells, sign-off's count | 89,996 | 92,201 | sign-off design |
-| registers | 32,975 | 33,326 | sign-off figures |
-| routed standard cells | 105,708 | 108,514 | `scripts/vt_share.py` |
-| standard-cell area | 19,965 um2 | 20,526 um2 | sign-off figures |
-| setup slack at placement, 667 ps | +11.8 ps | +7.0 ps | placement gate |
-| setup slack at SS, 667 ps | +31.1 ps | +19.1 ps | sign-off slack |
-| setup slack at SS, 709 ps | +57.4 ps | +53.5 ps | sign-off slack |
-| hold slack at FF | +3.1 ps | +4.5 ps | sign-off slack |
-| hold cells | 2,003 | 2,344 | `make hold-cells` |
-| workload power, sum, 667 ps | 66.0 mW | 65.6 mW | power groups |
-| static IR drop, VDD and VSS, 667 ps | 1.17%, 1.24% | 1.41%, 1.59% | sign-off ir |
+| synthesized cells, sign-off's count | 89,996 | 92,780 | sign-off size |
+| registers | 32,975 | 33,474 | sign-off figures |
+| routed standard cells | 105,708 | 109,330 | `scripts/vt_share.py` |
+| standard-cell area | 19,965 um2 | 20,327 um2 | sign-off figures |
+| setup slack at placement, 667 ps | +11.8 ps | +14.0 ps | placement gate |
+| setup slack at SS, 667 ps | +31.1 ps | +37.8 ps | sign-off slack |
+| setup slack at SS, 709 ps | +57.4 ps | +60.4 ps | sign-off slack |
+| hold slack at FF | +3.1 ps | +7.4 ps | sign-off slack |
+| hold cells | 2,003 | 1,800 | `make hold-cells` |
+| workload power, sum, 667 ps | 66.0 mW | 66.5 mW | power groups |
+| static IR drop, VDD and VSS, 667 ps | 1.17%, 1.24% | 1.14%, 1.31% | sign-off ir |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (locked errors run) | sign-off |
 
 The repairs add live flags to the shared hub-out and tunnel-out queues, a
-16-entry answer queue per engine and the lost-TLP count of each transmit
-path, about 350 registers and 2,200 cells. The plan derives them (`doc/plan.rst`,
+16-entry answer queue per engine, the lost-TLP count of each transmit path
+and the tunnel-in syndrome stage, about 500 registers and 2,800 cells. The plan derives them (`doc/plan.rst`,
 Release 1.5). Release 1.4 is rebuilt from its own commit: `git checkout
 1504f6d`, then `make signoff` with `build/` empty. Releases 1.0 to 1.3 are
 rebuilt the same way from `d99f95c`, `6fba2f3`, `6ae6100` and `c67adb3`.
@@ -141,42 +143,55 @@ Closed in release 1.5:
   while its TLP streams out keeps its receive path out of reset until the
   TLP has left, so the TLP leaves whole and the tunnel arbiter's framing
   assertion holds (interface, Engine enable).
-- A TLP with a bad HEC returns its credits, counted from its beats, to the
-  path its HopID names, and a packet that lost a data TLP keeps its place,
-  leaves with its CRC-32 inverted, and no longer stops its engine (interface,
-  Tunnel-in handling and Path credits).
+- A TLP with a bad HEC is charged only where its HopID is known to be right.
+  The syndrome locates every single-bit header error, and such a TLP returns
+  its credits, counted from its beats, to the path that its corrected HopID
+  names. A TLP whose error is not located, such as one with two bits in
+  error, is charged to no path, so no header error of one or two bits gives
+  a path credits that its far side did not spend or touches a packet of
+  another engine. A packet that lost a data TLP keeps its place and leaves
+  with its CRC-32 inverted (interface, Tunnel-in handling and Path credits).
 - The answer queue holds 16 and drops a copy's answer while any answer
   waits and an LBAD while another LBAD waits, so answers leave in verdict
   order behind any stall (interface, Receiving from the hub).
 - The placement gate's setup test has its own key (`place_setup`), so the
-  derivative's placement legality and supplies fail CI again. The
-  derivative's placement now meets (+12.6 ps), and its row is gone.
-- The repair testbench (`tb/u3a_repair_tb.sv`, ten runs) checks each repair,
-  every run failing on 1.4's RTL, and runs in CI as `make repair-bench` for
-  both parts. Its last two runs catch two mutants of the transmit path that
-  the first eight missed.
+  derivative's placement legality and supplies fail CI again.
+- The repair testbench (`tb/u3a_repair_tb.sv`, 13 runs) checks each repair,
+  every run failing on the RTL before its repair, and runs in CI as
+  `make repair-bench` for both parts. Its runs hopid_credit, hopid_data and
+  hec_doubt cover header errors in the HopID field and TLPs in doubt.
+- The final report of the flow takes the routed ECO's constraints, so the
+  route gate reads the port budgets that the ECO and sign-off read.
 - The interface states what the design does on 21 points where it was false
-  or left a choice, from the ring response's slot to the retry timer's
-  reference points (commit `66586dc`).
-- The reference model and the link message model follow the new rules, and
-  the message model checks answer order behind a stall and the hub taking
-  the held beat before its link restarts.
+  or left a choice (commit `66586dc`), and now also how long a header waits
+  at the tunnel arbiter behind short data TLPs of other engines, and where an
+  oversize header's credit falls among its engine's LCRDs.
+- The reference model and the link message model follow the new rules.
 
 Open:
-- Release 1.5 is not signed off. The locked testbench's errors run fails,
-  because it sends TLPs with a bad HEC without spending path credits while
-  the design now returns them, and coverage, mutants and that run on the
-  netlists give no verdict (`signoff/pending`). A copy of the bench that
-  charged those TLPs to their paths passed the whole errors run, and with it
-  the sign-off measured lines 98.6%, branches 98.5% and mutants 90.0% and
-  90.0% by the design's bench alone (`runs/release_1_5.rst`). The copy is
+- Release 1.5 is not signed off. The locked testbench's errors run inverts
+  all eight HEC bits of each engine's header TLP in `orphan_data_tlps` and
+  waits for its credit on the path that its HopID names. The design takes
+  that TLP as in doubt, as the interface's Tunnel-in handling requires, since
+  the same syndrome comes from two-bit errors in the HopID field, so the run
+  ends at its watchdog, and coverage, mutants and that run on the netlists
+  give no verdict (`signoff/pending`). A copy of the bench that charges those
+  TLPs to no path passed the whole errors run, and with it the sign-off
+  measured lines 98.6%, branches 98.5% and mutants 90.0% of all and 95.0% of
+  control by the design's bench alone (`runs/hec_locate.rst`). The copy is
   not in the project and binds nothing.
 - Two mutants survive the benches of 1.5: a capture gate's test enable held
   high, and `running` in the BIST sequencer's fail logic held high. Neither
   changes a port.
-- A bad HEC whose error lies in the HopID field charges the TLP to the path
-  that the damaged HopID names, or to none, and a data TLP so lost leaves its
-  own packet open until the next header TLP of its path.
+- The credits of a header TLP in doubt, or of a data TLP in doubt outside
+  an open packet, are lost to the far side of its path until a core reset or
+  until the engine is disabled and enabled again. Two TLPs in doubt on one
+  path, a packet's last data TLP and the next header TLP, can join the next
+  packet's data TLPs to the open packet, which then leaves with a good
+  CRC-32 if they fit its length. An error of three or more bits can be
+  located wrongly (interface, Tunnel-in handling). The repair runs use the
+  reset HopIDs alone, and none restores the lost credits by a disable and
+  enable.
 - With random register values before reset (`+verilator+rand+reset`), the
   tunnel arbiter's framing assertion can fire before reset has acted, at
   some seeds, because it is guarded only by the port reset that those values
@@ -231,10 +246,11 @@ and scan shift simulations. The repair testbench runs for both parts as
 `make repair-bench`. The placement gate checks legality, supplies and clock
 gates under `place_gate` and setup under `place_setup`. The checks of the
 derivative have keys ending in `_8e` in `signoff/pending`. A clean clone of
-commit `ad48f69` passed it through `.ci/run`, with an empty HOME, in 68
-minutes (4,091 s) on this machine, while the whole sign-off of release 1.5
-ran beside it. The five-engine layout it built equals that of the sign-off
-run byte for byte.
+commit `b576425` passed it through `.ci/run`, with an empty HOME, in 74
+minutes (4,438 s) on this machine, while the whole sign-off of release 1.5
+and the derivative's slack check ran beside it. The routed DEF of each part
+that it built equals that of the sign-off run and of the derivative's
+slack check.
 
 Other targets:
 
