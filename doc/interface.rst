@@ -447,9 +447,10 @@ bad HEC, a HopID that no engine has or a reserved PDF is discarded and counted
 in TUNNEL_DROPS. A header TLP whose header is a DP header with a length above
 1,024 is handled as one with a reserved PDF. A header TLP is one beat, and a
 dropped TLP of any kind ends at its ``eop``. A TLP with a known HopID and a
-reserved PDF, or with such a header, still has its credits returned. A data TLP that no open packet of its path awaits, such as
-one whose header TLP was dropped for a bad HEC, is discarded uncounted and its
-credits are returned. The data TLPs that follow a dropped oversize header are
+reserved PDF, or with such a header, still has its credits returned. A data
+TLP with a good HEC that no open packet of its path awaits, such as one whose
+header TLP was dropped for a bad HEC, is discarded uncounted and its credits
+are returned. The data TLPs that follow a dropped oversize header are
 discarded in this way, whatever lengths they carry. A header TLP arrives
 only after the last data TLP of the packet before it on its path, so an
 oversize header TLP never meets an open packet.
