@@ -83,4 +83,6 @@ hec_locate, derivative            GDS          +14.9    0        +4.6     -     
 hec_locate, derivative            sign-off     +16.1    0        +5.2     -         -     -
 hec_locate, 04852ba at 667 ps     sign-off     +37.8    0        +7.4     0 short   0     37,983 pl
 hec_locate, 04852ba at 709 ps     sign-off     +60.4    0        +7.4     0 short   0     37,983 pl
+signoff_1_5, 4bc3f95 at 667 ps    sign-off     +37.8    0        +7.4     0 short   0     37,983 pl
+signoff_1_5, 4bc3f95 at 709 ps    sign-off     +60.4    0        +7.4     0 short   0     37,983 pl
 ================================= ============ ======== ======== ======== ========= ===== ============
