@@ -667,6 +667,10 @@ tunnel grant, where ENABLE crossed about 290 ps of buffers. With the local
 copies it meets by +7.0 ps, and the derivative's by +12.6 ps at 709 ps (run
 release_1_5).
 
+The release layout of commit 4bc3f95 signs off at +37.8 ps of setup at
+667 ps and +60.4 ps at 709 ps, with +7.4 ps of hold at FF, 1,800 hold cells
+and 10.2% SLVT (run signoff_1_5).
+
 RTL freeze
 ----------
 

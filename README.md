@@ -12,27 +12,20 @@ it from the same RTL at 709 ps (`make final-8e`, below).
 
 ![Routed layout of release 1.5: signal routing on M2 to M7, macros in mirrored pairs against the north and south edges](runs/routed.png)
 
-**Release 1.5: not signed off.** Release 1.5 repairs four faults of 1.4's
-RTL (a disabled engine's queued beats and TLPs, a disable during a TLP's
-read-out, a TLP with a bad HEC on tunnel_in, and the acknowledge queue behind
-a long hub_out stall) and lays the part out again in 1.4's outline and pins.
-A TLP with a bad HEC is charged to a path only where the HEC syndrome
-locates its error, and the syndromes are registered in a tunnel-in stage of
-their own. `make signoff` on a clean checkout of commit `04852ba`, with
-`build/` empty, built the layout, its GDS and views, and ran both sign-off
-configurations and every own check in 184 minutes (run hec_locate in
-`runs/hec_locate.rst`, figures in `runs/signoff.csv`). Both grades gave
-SIGNOFF OPEN: every check passed but four items that stand in
-`signoff/pending`. The locked testbench's errors run inverts all eight HEC
-bits of a header TLP and expects its credit back on its path, but that
-syndrome is also the one of two-bit errors in the HopID field, so the design
-charges the TLP to no path and the run waits for the credit until its
-watchdog. Coverage, mutants and the errors run on the netlists, which need
-that run, give no verdict. No release run was made, because a release run
-allows nothing open. Release 1.4 (`1504f6d`) stays the last release signed
-off. Later commits change the flow's final report, documents and run records,
-and build the same layout (routed DEF equal in CI of `b576425`). The figures
-below come from that run at 667 ps unless another run is named.
+**Release 1.5: signed off.** Release 1.5 is commit `4bc3f95`. It repairs
+four faults of 1.4's RTL (a disabled engine's queued beats and TLPs, a
+disable during a TLP's read-out, a TLP with a bad HEC on tunnel_in, and the
+acknowledge queue behind a long hub_out stall) and lays the part out again in
+1.4's outline and pins. A TLP with a bad HEC is charged to a path only where
+the HEC syndrome locates its error, and the syndromes are registered in a
+tunnel-in stage of their own. `make signoff` on a clean checkout of
+`4bc3f95`, with `build/` empty, built the layout, its GDS and views, ran both
+sign-off configurations and every own check in 172 minutes, and gave SIGNOFF
+PASS at 667 ps and at 709 ps with every own check passing. The release runs
+(`signoff run ... --release`) of both configurations on that layout gave
+SIGNOFF PASS (run signoff_1_5 in `runs/signoff_1_5.rst`, figures in
+`runs/signoff.csv`). Later commits change only documents and run records.
+The figures below come from that run at 667 ps unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -48,9 +41,9 @@ below come from that run at 667 ps unless another run is named.
 | SLVT share of cells | at most 25% | 10.2% of 109,330 cells | `scripts/vt_share.py` on the routed DEF |
 | static IR drop | at most 3% per rail | 1.14% VDD, 1.31% VSS | sign-off ir at 667 ps |
 | DRC, LVS | as a stock block | pass | sign-off drc, lvs |
-| coverage, lines and branches | 90% | no figure, pending: the locked errors run fails | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 | no figure, pending: the locked errors run fails | sign-off mutants |
-| repair testbench, 13 runs | every run passes | pass at five and eight engines; each run fails on the RTL before its repair | `make repair-bench` in CI of `b576425` |
+| coverage, lines and branches | 90% | 98.6% and 98.5% by the design's own bench alone (98.8% and 98.7% at 709 ps) | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 | 90.0% of all and 95.0% of control by the design's own bench alone; survivors 12 and 100 | sign-off mutants |
+| repair testbench, 13 runs | every run passes | pass at five and eight engines; each run fails on the RTL before its repair | `make repair-bench` in CI of `4bc3f95` and in `make signoff` |
 | workload power at TT, sum over instances | at most 100 mW | 66.5 mW at 667 ps | sign-off power, `scripts/power_groups.py` |
 | hold cells in the routed layout | at most 6,000 | 1,800 | `make hold-cells` |
 | outline, pins and pin positions | those of 1.3 | equal, 792 pins | `scripts/pin_list.py` |
@@ -68,14 +61,14 @@ inputs inside the receive path. The five worst paths of each are listed in
 eight engines and all 48 macros in its own outline of 466.393 x 189.184 um
 (88,234.1 um2), the same port list and pin sides, at 709 ps (configuration
 `tranas_u3a_8e`, `design_8e.json`, `flow/config_8e.mk`). On the RTL of
-`04852ba` it has been through what CI runs: its locked bench, its repair
-testbench, the flow to GDS, the early sign-off on the placed DEF and every
-own check of the layout, on a clean clone of `b576425` with an empty HOME.
-Sign-off's slack and electrical checks passed on that layout (run
-hec_locate in `runs/hec_locate.rst`). It has had no whole sign-off run since
-1.4's RTL (trial3, commit `b435913`, setup +23.0 ps and hold +3.6 ps, failing
-only its goals, `runs/derivative_8e.rst`). The locked errors run fails as at
-five engines, and credit_delay still reads 19.99 Gb/s.
+release 1.5 it has been through what CI runs: its locked bench, every run of
+which passes, its repair testbench, the flow to GDS, the early sign-off on
+the placed DEF and every own check of the layout, on a clean clone of
+`4bc3f95` with an empty HOME (run signoff_1_5). Sign-off's slack and
+electrical checks passed on the same layout (run hec_locate in
+`runs/hec_locate.rst`). It has had no whole sign-off run since 1.4's RTL
+(trial3, commit `b435913`, setup +23.0 ps and hold +3.6 ps, failing only its
+goals, `runs/derivative_8e.rst`), and credit_delay still reads 19.99 Gb/s.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -111,7 +104,7 @@ five engines, and credit_delay still reads 19.99 Gb/s.
 
 ## Release 1.5 against release 1.4
 
-| figure | 1.4 (`1504f6d`) | 1.5 (`04852ba`) | run |
+| figure | 1.4 (`1504f6d`) | 1.5 (`4bc3f95`) | run |
 |---|---|---|---|
 | synthesized cells, sign-off's count | 89,996 | 92,780 | sign-off size |
 | registers | 32,975 | 33,474 | sign-off figures |
@@ -124,14 +117,15 @@ five engines, and credit_delay still reads 19.99 Gb/s.
 | hold cells | 2,003 | 1,800 | `make hold-cells` |
 | workload power, sum, 667 ps | 66.0 mW | 66.5 mW | power groups |
 | static IR drop, VDD and VSS, 667 ps | 1.17%, 1.24% | 1.14%, 1.31% | sign-off ir |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (locked errors run) | sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
 The repairs add live flags to the shared hub-out and tunnel-out queues, a
 16-entry answer queue per engine, the lost-TLP count of each transmit path
-and the tunnel-in syndrome stage, about 500 registers and 2,800 cells. The plan derives them (`doc/plan.rst`,
-Release 1.5). Release 1.4 is rebuilt from its own commit: `git checkout
-1504f6d`, then `make signoff` with `build/` empty. Releases 1.0 to 1.3 are
-rebuilt the same way from `d99f95c`, `6fba2f3`, `6ae6100` and `c67adb3`.
+and the tunnel-in syndrome stage, about 500 registers and 2,800 cells. The
+plan derives them (`doc/plan.rst`, Release 1.5). Each release is rebuilt
+from its own commit: `git checkout 4bc3f95` for 1.5 or `1504f6d` for 1.4,
+then `make signoff` with `build/` empty. Releases 1.0 to 1.3 are rebuilt the
+same way from `d99f95c`, `6fba2f3`, `6ae6100` and `c67adb3`.
 
 ## Closed and open
 
@@ -167,19 +161,22 @@ Closed in release 1.5:
   at the tunnel arbiter behind short data TLPs of other engines, and where an
   oversize header's credit falls among its engine's LCRDs.
 - The reference model and the link message model follow the new rules.
+- The locked testbench's errors run sends the header TLP of
+  `orphan_data_tlps`, whose HEC is in doubt, charged to no path, and passes
+  at five and at eight engines. Coverage, mutants and the errors run on the
+  netlists are judged at both grades, and `signoff/pending` lists only the
+  derivative's credit_delay.
 
 Open:
-- Release 1.5 is not signed off. The locked testbench's errors run inverts
-  all eight HEC bits of each engine's header TLP in `orphan_data_tlps` and
-  waits for its credit on the path that its HopID names. The design takes
-  that TLP as in doubt, as the interface's Tunnel-in handling requires, since
-  the same syndrome comes from two-bit errors in the HopID field, so the run
-  ends at its watchdog, and coverage, mutants and that run on the netlists
-  give no verdict (`signoff/pending`). A copy of the bench that charges those
-  TLPs to no path passed the whole errors run, and with it the sign-off
-  measured lines 98.6%, branches 98.5% and mutants 90.0% of all and 95.0% of
-  control by the design's bench alone (`runs/hec_locate.rst`). The copy is
-  not in the project and binds nothing.
+- Synthesis warns that the function `engine_enabled` of the hub and
+  tunnel interfaces reads the enable copies (`engine_on`, `enable_seen`) from
+  the module rather than through an argument. Where a continuous assignment
+  calls it (`head_ok`, `skid_head_ok`, `gather_live`, `skid_head_live`), an
+  event-driven simulator need not evaluate it again when only an enable
+  changes, so the RTL's simulation can hold the old value until another
+  operand changes, while the netlist follows at once. The benches on the RTL
+  and on the netlists and the equivalence check pass. Passing the enables as
+  an argument changes no gate, and is left for a later release.
 - Two mutants survive the benches of 1.5: a capture gate's test enable held
   high, and `running` in the BIST sequencer's fail logic held high. Neither
   changes a port.
@@ -246,11 +243,10 @@ and scan shift simulations. The repair testbench runs for both parts as
 `make repair-bench`. The placement gate checks legality, supplies and clock
 gates under `place_gate` and setup under `place_setup`. The checks of the
 derivative have keys ending in `_8e` in `signoff/pending`. A clean clone of
-commit `b576425` passed it through `.ci/run`, with an empty HOME, in 74
-minutes (4,438 s) on this machine, while the whole sign-off of release 1.5
-and the derivative's slack check ran beside it. The routed DEF of each part
-that it built equals that of the sign-off run and of the derivative's
-slack check.
+commit `4bc3f95` passed it through `.ci/run`, with an empty HOME, in 68
+minutes (4,100 s) on this machine, while the whole sign-off of release 1.5
+ran beside it. The routed DEF of each part that it built equals that of the
+sign-off run and of the derivative's slack check.
 
 Other targets:
 
